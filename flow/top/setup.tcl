@@ -1,0 +1,33 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build build/pvb
+set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "build/pvb_bank"}]
+set thresholds {LVT RVT SLVT}
+set_thread_count 4
+
+# slow corner
+foreach vt $thresholds {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+}
+read_liberty $bank_views/pvb_bank_ss.lib
+
+# cells that the repairs leave alone, as in synthesis
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# The cells fill about a fifth of the rows; a target well above that keeps each group of
+# logic close to the partition pins and ports that it serves.
+set placement_density 0.6
+
+proc load_stage {name} {
+  read_db $::build/$name.odb
+  read_sdc constraints/pvb_func.sdc
+  source $::platform/setRC.tcl
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+}
