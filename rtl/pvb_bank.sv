@@ -298,12 +298,21 @@ module pvb_bank
   end
 
   // request rules of the top
+`ifndef SYNTHESIS
+  // Checked only once a reset has cleared the pipeline, so that a random start state
+  // before reset raises no false failure.
+  logic rules_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      rules_armed <= 1'b1;
+    end
+    if (reset_n && rules_armed) begin
       assert (!(acc_request && stage_acc) || request_voxel_q == stage_voxel) else $error("scatter update for a new voxel in the cycle after an update");
       assert (!((avg_request || devox_request) && (stage_avg || stage_devox) && BEATS > 1)) else $error("average or devoxelization request one cycle after the last");
       assert (!((avg_request || devox_request) && fetch_valid && BEATS > 2)) else $error("average or devoxelization request two cycles after the last");
     end
   end
+`endif
 
 endmodule

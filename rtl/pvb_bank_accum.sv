@@ -77,10 +77,17 @@ module pvb_bank_accum
   end
 
   // forward cycles see no read data
+`ifndef SYNTHESIS
+  logic rules_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      rules_armed <= 1'b1;
+    end
+    if (reset_n && rules_armed) begin
       assert (!(stage_forward && (|sum_read_data))) else $error("sum memory read data in a forward cycle");
     end
   end
+`endif
 
 endmodule

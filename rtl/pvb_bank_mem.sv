@@ -138,8 +138,14 @@ module pvb_bank_mem
   );
 
   // single-port rule
+`ifndef SYNTHESIS
+  logic rules_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      rules_armed <= 1'b1;
+    end
+    if (reset_n && rules_armed) begin
       for (int p = 0; p < PAIRS; p++) begin
         assert (!(sum_read[p] && sum_write[p])) else $error("sum memory pair %0d read and written in one cycle", p);
       end
@@ -147,5 +153,6 @@ module pvb_bank_mem
       assert (!((clear_request || write_last) && (|read_select_q))) else $error("sum memory read data in a clear or grid-in write cycle");
     end
   end
+`endif
 
 endmodule

@@ -1,0 +1,26 @@
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [0:255];
+
+  // power-up contents are unknown, so start from noise
+  initial begin
+    for (int i = 0; i < 256; i++) memory[i] = {$urandom, $urandom, $urandom, $urandom};
+  end
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
