@@ -73,8 +73,8 @@ module pvb_ahb_regs
   localparam logic [31:0] ID_VALUE = {16'h5056, 8'(LANES), 8'h01};
 
   // address phase capture
-  // No reset: a transfer sampled while the register file is still in reset is kept, its data
-  // phase waits with hreadyout low and completes once the reset has ended.
+  // No reset: a transfer sampled while the register file is still in reset is kept, and its data
+  // phase waits with hreadyout low until the reset ends.
   logic       pending;
   logic       pending_write;
   logic [9:0] pending_word;
@@ -86,33 +86,6 @@ module pvb_ahb_regs
       pending_word <= ahb_haddr[11:2];
     end
   end
-
-  // data phase
-  // Every transfer takes one wait state, in which a write's response is decided from hwdata
-  // and the status inputs, and a read's data is registered.
-  logic ready;
-  logic error;
-  logic decide;
-  logic write_now;
-  logic write_error;
-
-  assign decide = hrst_n && pending && !ready && !error;
-  assign write_now = decide && pending_write && !write_error;
-
-  always_ff @(posedge hclk) begin
-    if (ahb_hready) begin
-      ready <= !(ahb_hsel & ahb_htrans[1]);
-      error <= 1'b0;
-    end else if (decide) begin
-      ready <= !write_error;
-      error <= write_error;
-    end else if (error || !pending) begin
-      ready <= 1'b1;
-    end
-  end
-
-  assign ahb_hreadyout = ready;
-  assign ahb_hresp = error;
 
   // address decode
   logic select_cmd;
@@ -148,8 +121,12 @@ module pvb_ahb_regs
   logic [2:0] write_phase;
   logic [1:0] write_ports;
   logic       phase_valid;
-  logic       cmd_refused;
+  logic       command_busy;
+  logic       snapshot_busy;
+  logic       command_write;
+  logic       command_blocked;
   logic       snap_refused;
+  logic       write_error;
 
   assign dim_sum = 5'(dim_lx) + 5'(dim_ly) + 5'(dim_lz);
   assign dim_valid = dim_lx >= 3'd1 && dim_lx <= 3'd6
@@ -162,9 +139,44 @@ module pvb_ahb_regs
   assign phase_valid = write_phase >= PHASE_CLEAR && write_phase <= PHASE_DEVOX
                     && !(write_phase == PHASE_SCATTER && write_ports == 2'b00);
 
-  assign cmd_refused = busy || core_in_reset || !phase_valid || !dim_valid;
-  assign snap_refused = snap_busy || core_in_reset;
-  assign write_error = pending_write && ((select_cmd && cmd_refused) || (select_snap && snap_refused));
+  // an issue pulse has not reached the handshake yet, so it counts as busy
+  assign command_busy = busy | cmd_issue;
+  assign snapshot_busy = snap_busy | snap_issue;
+
+  assign command_write = pending_write && select_cmd;
+  assign command_blocked = command_busy || core_in_reset || !dim_valid;
+  assign snap_refused = pending_write && select_snap && (snapshot_busy || core_in_reset);
+  assign write_error = snap_refused || (command_write && (command_blocked || !phase_valid));
+
+  // data phase
+  // An OKAY transfer has no wait state, so the phase code in hwdata reaches hreadyout and hresp in
+  // the same cycle. The response is formed for both outcomes of the phase check, which selects one
+  // last to keep this path from input port to output port short.
+  logic access;
+  logic refuse;
+  logic refuse_valid;
+  logic refuse_invalid;
+  logic waiting;
+  logic write_now;
+  logic error_second;
+
+  assign access = pending && hrst_n && !error_second;
+  assign refuse_valid = access && (snap_refused || (command_write && command_blocked));
+  assign refuse_invalid = access && (snap_refused || command_write);
+  assign refuse = phase_valid ? refuse_valid : refuse_invalid;
+  assign waiting = pending && !hrst_n;
+  assign write_now = access && pending_write && !write_error;
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      error_second <= 1'b0;
+    end else begin
+      error_second <= refuse;
+    end
+  end
+
+  assign ahb_hreadyout = error_second || !(waiting || refuse);
+  assign ahb_hresp = refuse || error_second;
 
   // command and snapshot issue
   logic [2:0] command_phase;
@@ -244,20 +256,17 @@ module pvb_ahb_regs
   assign issue_scale_y = scale_y;
   assign issue_scale_z = scale_z;
 
-  // interrupt and status
+  // interrupt
   logic irq_status;
   logic irq_enable;
-  logic status_aborted;
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       irq_status <= 1'b0;
       irq_enable <= 1'b0;
-      status_aborted <= 1'b0;
     end else begin
       if (done) begin
         irq_status <= 1'b1;
-        status_aborted <= aborted;
       end else if (write_now && select_irq_status && ahb_hwdata[0]) begin
         irq_status <= 1'b0;
       end
@@ -296,42 +305,33 @@ module pvb_ahb_regs
   end
 
   // read data
-  logic [31:0] read_value;
   logic [31:0] status_value;
 
-  assign status_value = {21'd0, command_phase, 3'd0, tlast_error_last, status_aborted,
-                         snap_busy, core_in_reset, busy};
+  assign status_value = {21'd0, command_phase, 3'd0, tlast_error_last, aborted,
+                         snapshot_busy, core_in_reset, command_busy};
 
   always_comb begin
     case (pending_word)
-      ADDR_ID[11:2]: read_value = ID_VALUE;
-      ADDR_CMD[11:2]: read_value = {26'd0, command_ports, 1'b0, command_phase};
-      ADDR_STATUS[11:2]: read_value = status_value;
-      ADDR_IRQ_STATUS[11:2]: read_value = {31'd0, irq_status};
-      ADDR_IRQ_ENABLE[11:2]: read_value = {31'd0, irq_enable};
-      ADDR_DIM[11:2]: read_value = {21'd0, dim_lz, 1'b0, dim_ly, 1'b0, dim_lx};
-      ADDR_ORIGIN_X[11:2]: read_value = {16'd0, origin_x};
-      ADDR_ORIGIN_Y[11:2]: read_value = {16'd0, origin_y};
-      ADDR_ORIGIN_Z[11:2]: read_value = {16'd0, origin_z};
-      ADDR_SCALE_X[11:2]: read_value = {16'd0, scale_x};
-      ADDR_SCALE_Y[11:2]: read_value = {16'd0, scale_y};
-      ADDR_SCALE_Z[11:2]: read_value = {16'd0, scale_z};
-      ADDR_CNT_PTS0[11:2]: read_value = count_pts0;
-      ADDR_CNT_PTS1[11:2]: read_value = count_pts1;
-      ADDR_CNT_OUTSIDE[11:2]: read_value = count_outside;
-      ADDR_CNT_SATURATED[11:2]: read_value = count_saturated;
-      ADDR_CNT_CONFLICT[11:2]: read_value = count_conflict;
-      ADDR_CNT_CYCLES[11:2]: read_value = count_cycles;
-      default: read_value = '0;
+      ADDR_ID[11:2]: ahb_hrdata = ID_VALUE;
+      ADDR_CMD[11:2]: ahb_hrdata = {26'd0, command_ports, 1'b0, command_phase};
+      ADDR_STATUS[11:2]: ahb_hrdata = status_value;
+      ADDR_IRQ_STATUS[11:2]: ahb_hrdata = {31'd0, irq_status};
+      ADDR_IRQ_ENABLE[11:2]: ahb_hrdata = {31'd0, irq_enable};
+      ADDR_DIM[11:2]: ahb_hrdata = {21'd0, dim_lz, 1'b0, dim_ly, 1'b0, dim_lx};
+      ADDR_ORIGIN_X[11:2]: ahb_hrdata = {16'd0, origin_x};
+      ADDR_ORIGIN_Y[11:2]: ahb_hrdata = {16'd0, origin_y};
+      ADDR_ORIGIN_Z[11:2]: ahb_hrdata = {16'd0, origin_z};
+      ADDR_SCALE_X[11:2]: ahb_hrdata = {16'd0, scale_x};
+      ADDR_SCALE_Y[11:2]: ahb_hrdata = {16'd0, scale_y};
+      ADDR_SCALE_Z[11:2]: ahb_hrdata = {16'd0, scale_z};
+      ADDR_CNT_PTS0[11:2]: ahb_hrdata = count_pts0;
+      ADDR_CNT_PTS1[11:2]: ahb_hrdata = count_pts1;
+      ADDR_CNT_OUTSIDE[11:2]: ahb_hrdata = count_outside;
+      ADDR_CNT_SATURATED[11:2]: ahb_hrdata = count_saturated;
+      ADDR_CNT_CONFLICT[11:2]: ahb_hrdata = count_conflict;
+      ADDR_CNT_CYCLES[11:2]: ahb_hrdata = count_cycles;
+      default: ahb_hrdata = '0;
     endcase
-  end
-
-  always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
-      ahb_hrdata <= '0;
-    end else if (decide && !pending_write) begin
-      ahb_hrdata <= read_value;
-    end
   end
 
 endmodule

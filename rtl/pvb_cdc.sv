@@ -56,31 +56,17 @@ module pvb_cdc (
   input  logic [31:0] cnt_cycles
 );
 
-  // hclk reset synchronizer and stretch
-  // The internal hclk reset is held for six edges after the raw reset was last sampled low. A
-  // request that this reset drops can still be taken by the core for three clk cycles, and its
-  // acknowledge takes up to four more hclk edges to show, so busy and snap_busy are settled
-  // before the first transfer after the reset is decided.
-  localparam int STRETCH = 6;
-
-  logic               hreset_sync;
-  logic [STRETCH-1:0] hreset_stretch;
-
+  // hclk reset synchronizer
+  // A request that this reset drops at the third edge of hresetn low can still have been taken by
+  // the core, which then raises its acknowledge up to two clk cycles and two 714 ps crossings later,
+  // within two hclk periods. The acknowledge therefore shows in busy from the third hclk edge after
+  // the request fell, which with hresetn low for four edges is the edge that ends the reset, so no
+  // command can be accepted and mistaken for the dropped one.
   pvb_sync u_hreset_sync (
     .clk(hclk),
     .d(hresetn),
-    .q(hreset_sync)
+    .q(hrst_n)
   );
-
-  always_ff @(posedge hclk) begin
-    if (!hreset_sync) begin
-      hreset_stretch <= '0;
-    end else begin
-      hreset_stretch <= {hreset_stretch[STRETCH-2:0], 1'b1};
-    end
-  end
-
-  assign hrst_n = hreset_stretch[STRETCH-1];
 
   // clk reset synchronizer
   pvb_sync u_core_reset_sync (
@@ -90,14 +76,12 @@ module pvb_cdc (
   );
 
   // command request, hclk side
-  logic        command_request;
-  logic        command_acknowledge;
-  logic        command_acknowledge_sync;
-  logic        busy_level;
-  logic        busy_previous;
-  logic        busy_fall;
-  logic        result_aborted;
-  logic        result_tlast_error;
+  logic command_request;
+  logic command_acknowledge;
+  logic command_acknowledge_sync;
+  logic command_acknowledge_previous;
+  logic result_aborted;
+  logic result_tlast_error;
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
@@ -115,24 +99,23 @@ module pvb_cdc (
     .q(command_acknowledge_sync)
   );
 
-  assign busy_level = command_request | command_acknowledge_sync;
-  assign busy = busy_level;
-  assign busy_fall = busy_previous & !busy_level;
+  always_ff @(posedge hclk) begin
+    command_acknowledge_previous <= command_acknowledge_sync;
+  end
+
+  // busy holds one edge past the synchronized acknowledge, so that the result below is loaded at
+  // the edge at which busy reads 0
+  assign busy = command_request | command_acknowledge_sync | command_acknowledge_previous;
+  assign done = command_acknowledge_previous & !command_acknowledge_sync;
 
   // results are held by the core from the acknowledge's fall until its next rise
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      busy_previous <= 1'b0;
-      done <= 1'b0;
       aborted <= 1'b0;
       tlast_error_last <= 1'b0;
-    end else begin
-      busy_previous <= busy_level;
-      done <= busy_fall;
-      aborted <= busy_fall & result_aborted;
-      if (busy_fall) begin
-        tlast_error_last <= result_tlast_error;
-      end
+    end else if (done) begin
+      aborted <= result_aborted;
+      tlast_error_last <= result_tlast_error;
     end
   end
 
