@@ -680,7 +680,11 @@ The voxel memories are never cleared by a reset.
        until the drain below has ended.
 
 Both clocks must run during either reset, and at power-up both resets are asserted
-together. A shorter reset has no defined effect.
+together. A shorter reset has no defined effect. The minimum length of ``hresetn`` lets the
+acknowledge of a request that the reset dropped reach STATUS.busy by the edge at which the
+synchronized reset ends, so that no new command can be taken for the old one. This needs two
+``clk`` periods and two crossing delays to fit within two ``hclk`` periods, which holds for
+any ``clk`` period up to about 1.2 ns with ``hclk`` at 2.0 ns.
 
 The core reset drain
 ~~~~~~~~~~~~~~~~~~~~
@@ -695,11 +699,14 @@ cycles plus 3 ``hclk`` cycles after ``rst_n`` rises.
 The first access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``hresetn`` is low, AHB-Lite masters drive IDLE, and ``ahb_hreadyout`` is high. The
-synchronized reset lasts two more ``hclk`` edges after ``hresetn`` rises. A transfer whose
-address phase is sampled in those cycles, with ``ahb_hready`` high, is not lost. Its
-control is held, ``ahb_hreadyout`` stays low in its data phase until the registers leave
-reset, and the transfer then completes normally. A write takes effect, a read returns the
+While ``hresetn`` is low, AHB-Lite masters drive IDLE. The registers are in reset from the
+third ``hclk`` edge that samples ``hresetn`` low, and from then on ``irq`` is low and
+``ahb_hreadyout`` is high. The synchronized reset lasts two more ``hclk`` edges after
+``hresetn`` rises. A transfer whose address phase is sampled at the first or second edge
+after the rise, with ``ahb_hready`` high, is not lost. Its control is held,
+``ahb_hreadyout`` stays low in its data phase until the registers leave reset, and the
+transfer then completes normally at the third edge (an ERROR completes its second cycle at
+the fourth). A write takes effect, a read returns the
 register's value, and the usual ERROR cases apply. This holds whether or not the fabric
 ties ``ahb_hready`` to ``ahb_hreadyout``.
 
