@@ -194,11 +194,18 @@ module pvb_feat_out #(
   end
 
   // queue checks
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && !phase_init) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed && !phase_init) begin
       assert (!(push && count == COUNT_W'(DEPTH) && !(drain && !empty))) else $error("feature queue overflow");
       assert (!(grid_credit == GRID_FULL && grid_return && !grid_valid)) else $error("grid credit returned above its limit");
     end
   end
+`endif
 
 endmodule

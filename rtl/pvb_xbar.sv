@@ -157,7 +157,7 @@ module pvb_xbar
       if (clash && want[0] && want[1]) begin
         prefer_second <= !prefer_second;
       end
-      outside_count <= 2'({1'b0, (scatter | devox) & head_valid[0] & head_outside[0]} + {1'b0, scatter & head_valid[1] & head_outside[1]});
+      outside_count <= 2'({1'b0, ((scatter & head_valid[0]) | devox_issue) & head_outside[0]} + {1'b0, scatter & head_valid[1] & head_outside[1]});
       conflict <= scatter & ((in_grid[0] & !issue[0]) | (in_grid[1] & !issue[1]));
     end
   end
@@ -324,12 +324,21 @@ module pvb_xbar
   end
 
   // slot checks
+`ifndef SYNTHESIS
+  // Checked only once a reset has cleared the pipeline, so that a random start state
+  // before reset raises no false failure.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge point_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed) begin
       assert (!(issue[0] && issue[1] && bank[0] == bank[1])) else $error("two scatter points issued to one bank");
       assert (!(devox && scatter)) else $error("devox and scatter phases overlap");
       assert (!(credit == CREDIT_FULL && credit_return_q && !devox_issue)) else $error("devox credit returned above its limit");
     end
   end
+`endif
 
 endmodule
