@@ -307,7 +307,7 @@ proc scan_flop {inst} {
 # port net that the chain ends on.
 proc next_on_chain {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
     set further {}
     foreach one $nets {
       foreach iterm [$one getITerms] {

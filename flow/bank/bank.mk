@@ -7,7 +7,9 @@ BANK_KIT := flow/bank/kit.tcl
 OPENROAD ?= openroad
 
 .PHONY: bank bank-synth bank-floorplan bank-macros bank-pins bank-taps bank-grid bank-scan-swap \
-  bank-global-place bank-scan-stitch bank-place bank-views bank-picture bank-content-check
+  bank-global-place bank-scan-stitch bank-place bank-views bank-picture bank-content-check \
+  bank-cts bank-cts-repair bank-global-route bank-route bank-finish bank-gds bank-final-views \
+  bank-routed-picture bank-final bank-signoff
 
 # A stage runs again only when the content of one of its inputs changed: each stage depends on a list
 # of its inputs' hashes, which is rewritten only when it differs.
@@ -93,6 +95,69 @@ doc/images/pvb_bank_placed.png: $(BANK_BUILD)/picture.inputs
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 8 -exit -no_splash flow/bank/picture.tcl > $(BANK_LOGS)/picture.log 2>&1 \
 	  || (tail -30 $(BANK_LOGS)/picture.log; false)
 
+# clock tree, with the SRAM clock pins among its sinks
+BANK_REPORTS_TCL := flow/bank/reports.tcl
+$(eval $(call bank_inputs,cts,$(BANK_BUILD)/placed.odb $(BANK_KIT) $(BANK_REPORTS_TCL) flow/bank/cts.tcl $(BANK_SDC)))
+$(BANK_BUILD)/cts.odb: $(BANK_BUILD)/cts.inputs
+	$(call bank_stage,cts)
+
+# setup and hold repair after the tree, slow and fast corners together
+$(eval $(call bank_inputs,cts_repair,$(BANK_BUILD)/cts.odb $(BANK_KIT) $(BANK_REPORTS_TCL) flow/bank/cts_repair.tcl $(BANK_SDC)))
+$(BANK_BUILD)/cts_repair.odb: $(BANK_BUILD)/cts_repair.inputs
+	$(call bank_stage,cts_repair)
+
+# global route and its repair
+$(eval $(call bank_inputs,global_route,$(BANK_BUILD)/cts_repair.odb $(BANK_KIT) $(BANK_REPORTS_TCL) flow/bank/global_route.tcl $(BANK_SDC)))
+$(BANK_BUILD)/global_route.odb: $(BANK_BUILD)/global_route.inputs
+	$(call bank_stage,global_route)
+
+# detailed route
+$(eval $(call bank_inputs,route,$(BANK_BUILD)/global_route.odb $(BANK_KIT) $(BANK_REPORTS_TCL) flow/bank/route.tcl $(BANK_SDC)))
+$(BANK_BUILD)/route.odb: $(BANK_BUILD)/route.inputs
+	$(call bank_stage,route)
+
+# fillers, then the final database, DEF and netlist
+$(eval $(call bank_inputs,finish,$(BANK_BUILD)/route.odb $(BANK_KIT) flow/bank/finish.tcl))
+$(BANK_BUILD)/final.odb $(BANK_BUILD)/final.def $(BANK_BUILD)/final.v &: $(BANK_BUILD)/finish.inputs
+	$(call bank_stage,finish)
+
+# GDS: the routed DEF streamed with the platform's layer map and merged with the cells' layouts. The
+# technology file lists the LEFs by absolute path, since KLayout reads them relative to the DEF otherwise.
+# The SRAMs have no layout and stay empty cells.
+KLAYOUT ?= klayout
+BANK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+BANK_LEFS := $(BANK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(BANK_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(BANK_PLATFORM)/lef/fakeram_256x128.lef $(BANK_PLATFORM)/lef/fakeram7_256x32.lef
+BANK_CELL_GDS := $(foreach flavor,L R SL,$(BANK_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+$(BANK_BUILD)/klayout.lyt: $(BANK_PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(BANK_LEFS) --reference-dir $(BANK_BUILD)
+
+$(eval $(call bank_inputs,gds,$(BANK_BUILD)/final.def $(BANK_BUILD)/klayout.lyt))
+$(BANK_BUILD)/final.gds: $(BANK_BUILD)/gds.inputs
+	@mkdir -p $(BANK_LOGS)
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=pvb_bank -rd in_def=$(BANK_BUILD)/final.def \
+	  -rd in_files="$(BANK_CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BANK_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BANK_LOGS)/gds.log 2>&1 || (tail -30 $(BANK_LOGS)/gds.log; false)
+
+# views of the routed partition for the top: the abstract and one timing view a corner, each in a
+# session of its own
+$(eval $(call bank_inputs,final_views,$(BANK_BUILD)/final.odb $(BANK_KIT) flow/bank/final_views.tcl $(BANK_SDC)))
+$(BANK_BUILD)/views/pvb_bank_%.lib: $(BANK_BUILD)/final_views.inputs
+	@mkdir -p $(BANK_LOGS)
+	BANK_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) $(PNR_FLAGS) flow/bank/final_views.tcl \
+	  > $(BANK_LOGS)/final_views_$*.log 2>&1 || (tail -30 $(BANK_LOGS)/final_views_$*.log; false)
+$(BANK_BUILD)/views/pvb_bank.lef: $(BANK_BUILD)/views/pvb_bank_ss.lib
+
+# picture of the routed partition
+$(eval $(call bank_inputs,routed_picture,$(BANK_BUILD)/final.def flow/bank/routed_picture.tcl))
+doc/images/pvb_bank_routed.png: $(BANK_BUILD)/routed_picture.inputs
+	@mkdir -p $(@D) $(BANK_LOGS)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 8 -exit -no_splash flow/bank/routed_picture.tcl \
+	  > $(BANK_LOGS)/routed_picture.log 2>&1 || (tail -30 $(BANK_LOGS)/routed_picture.log; false)
+
 bank-synth: $(BANK_BUILD)/synth.v
 bank-floorplan: $(BANK_BUILD)/floorplan.odb
 bank-macros: $(BANK_BUILD)/macros.odb
@@ -106,3 +171,17 @@ bank-place: $(BANK_BUILD)/placed.odb
 bank-views: $(BANK_BUILD)/pvb_bank_ss.lib $(BANK_BUILD)/pvb_bank_tt.lib $(BANK_BUILD)/pvb_bank_ff.lib
 bank-picture: doc/images/pvb_bank_placed.png
 bank: bank-place bank-views bank-picture
+bank-cts: $(BANK_BUILD)/cts.odb
+bank-cts-repair: $(BANK_BUILD)/cts_repair.odb
+bank-global-route: $(BANK_BUILD)/global_route.odb
+bank-route: $(BANK_BUILD)/route.odb
+bank-finish: $(BANK_BUILD)/final.odb
+bank-gds: $(BANK_BUILD)/final.gds
+bank-final-views: $(BANK_BUILD)/views/pvb_bank.lef $(BANK_BUILD)/views/pvb_bank_ss.lib \
+  $(BANK_BUILD)/views/pvb_bank_tt.lib $(BANK_BUILD)/views/pvb_bank_ff.lib
+bank-routed-picture: doc/images/pvb_bank_routed.png
+bank-final: bank-gds bank-final-views bank-routed-picture
+
+# the sign-off command on the routed partition; it runs for minutes
+bank-signoff: bank-final
+	signoff run signoff/pvb_bank.toml -j 8 --out build/signoff/pvb_bank

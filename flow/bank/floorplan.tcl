@@ -29,7 +29,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [area_of $master]}]
 }
 
-# Two tiers of 84 um SRAMs fix the core height, with a band above them for the port registers.
+# Two tiers of 84 um SRAMs fix the core height, with room above and between them for the port registers
+# and the wires between the logic columns.
 # The width follows from the starting utilization, but no narrower than an aspect of 1.5.
 set utilization 0.63
 set row_grid 2.16

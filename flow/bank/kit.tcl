@@ -13,17 +13,27 @@ foreach vt $thresholds {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 
-# one corner a session
-foreach vt $thresholds {
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
-  }
+# One corner a session, but for the repairs after the tree, which set corners to the slow and the fast
+# one before sourcing this file, so that setup and hold are mended together.
+if {![info exists corners]} {
+  set corners [list $corner]
 }
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner_name $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+  foreach vt $thresholds {
+    read_liberty {*}$scene [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner_name}_nldm_*.lib]
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$scene [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_*.lib.gz]] 0]
+    }
+  }
 
-# The SRAMs have one typical view, which stands in at every corner; the constraints derate it by 10%.
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+  # The SRAMs have one typical view, which stands in at every corner; the constraints derate it by 10%.
+  read_liberty {*}$scene $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty {*}$scene $platform/lib/NLDM/fakeram7_256x32.lib
+}
 
 # cells that the repairs leave alone
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}

@@ -34,7 +34,10 @@ set sum_master [[ord::get_db] findMaster fakeram_256x128]
 set count_master [[ord::get_db] findMaster fakeram7_256x32]
 set site 0.054
 set row_grid 2.16
-set sram_width [snap [expr {double([$sum_master getWidth]) / $db_units + $site - 1e-6}] $site]
+# Each SRAM takes a slot of whole sites with room for M4's spacing to wide metal (72 nm), so that the
+# obstructions of the two middle SRAMs of a tier, which face each other, keep that spacing.
+set wide_spacing 0.072
+set sram_width [snap [expr {double([$sum_master getWidth]) / $db_units + $wide_spacing + $site - 1e-6}] $site]
 set sram_height [expr {double([$sum_master getHeight]) / $db_units}]
 
 # Each tier reads SRAM (MY), logic column, SRAM (R0), SRAM (MY), logic column, SRAM (R0), west to east,
@@ -44,8 +47,12 @@ set core_width [expr {$core_right - $core_left}]
 set column_width [snap [expr {($core_width - 4 * $sram_width) / 2}] $site]
 set column_left(0) [expr {$core_left + $sram_width}]
 set column_left(1) [expr {$core_left + 3 * $sram_width + $column_width}]
+# M1 to M4 are blocked over the SRAMs, so wires between the two logic columns cross only above or between
+# the tiers. A channel of 8.64 um between the tiers takes that traffic at mid height, and leaves the band
+# above the north tier 8.88 um deep for the port registers.
+set channel 8.64
 set tier_bottom(0) $core_bottom
-set tier_bottom(1) [expr {$core_bottom + $row_grid * ceil($sram_height / $row_grid)}]
+set tier_bottom(1) [expr {$core_bottom + $row_grid * ceil(($sram_height + $channel) / $row_grid)}]
 set memory 0
 foreach name $sums {
   set half [expr {$memory % 2}]
@@ -83,6 +90,20 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - round($halo_x * $db_units)}] [expr {[$box yMin] - round($halo_y * $db_units)}] \
     [expr {[$box xMax] + round($halo_x * $db_units)}] [expr {[$box yMax] + round($halo_y * $db_units)}]
+}
+
+# The channel between the tiers is kept for wires where it crosses the SRAM columns: cells placed there
+# would crowd the mouths of the logic columns, through which every wire between the columns runs. The
+# blockage is soft, as its rows keep their taps and end caps.
+foreach name $sums {
+  set box [[$block findInst $name] getBBox]
+  if {[$box yMin] != round($tier_bottom(0) * $db_units)} {
+    continue
+  }
+  set corridor [odb::dbBlockage_create $block \
+    [expr {[$box xMin] - round($halo_x * $db_units)}] [$box yMax] \
+    [expr {[$box xMax] + round($halo_x * $db_units)}] [expr {round($tier_bottom(1) * $db_units)}]]
+  $corridor setSoft
 }
 
 puts [format "macros: logic columns %.3f um wide at x %.3f and %.3f" $column_width $column_left(0) $column_left(1)]

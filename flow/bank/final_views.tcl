@@ -1,0 +1,22 @@
+source flow/bank/kit.tcl
+
+read_db $build/final.odb
+set views $build/views
+file mkdir $views
+
+# The view leaves out the drivers at the inputs, which write_timing_model would count into every arc.
+set timing_view 1
+set clock_tree_built 1
+read_sdc constraints/pvb_bank.sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# one corner a session, or every view gets the slow clock-to-output
+set name pvb_bank_[string tolower $corner]
+write_timing_model -library_name $name -cell_name pvb_bank $views/$name.lib
+puts "final views: $views/$name.lib from the routed layout, extracted, clock propagated"
+
+# the abstract, once, with the slow corner
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/pvb_bank.lef
+}
