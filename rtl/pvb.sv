@@ -179,9 +179,28 @@ module pvb
   logic                          grid_valid;
   logic [255:0]                  grid_data;
   logic                          grid_return;
+  logic [31:0]                   bank_scan_in;
+  logic [31:0]                   bank_scan_out;
 
   // top scan chains are stitched after placement
   assign scan_out[39:32] = 8'h00;
+
+  // partition chain pipeline
+  // Chain 4k+j of the top is chain j of bank k with one flop at each end, beside the scan pins,
+  // as the partitions' chains end at their pin edges, up to 480 um of wire from those pins.
+  // These flops belong to the partitions' chains and are not stitched into the top's own.
+  for (genvar chain = 0; chain < 32; chain++) begin : gen_scan_pipe
+    logic to_bank;
+    logic from_bank;
+
+    always_ff @(posedge clk) begin
+      to_bank <= scan_in[chain];
+      from_bank <= bank_scan_out[chain];
+    end
+
+    assign bank_scan_in[chain] = to_bank;
+    assign scan_out[chain] = from_bank;
+  end
 
   // register file and clock crossing
   pvb_ahb_regs u_ahb_regs (
@@ -495,8 +514,8 @@ module pvb
     .clk         (bank_clk[0]),
     .rst_n       (bank_rst_n[0]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[3:0]),
-    .scan_out    (scan_out[3:0]),
+    .scan_in     (bank_scan_in[3:0]),
+    .scan_out    (bank_scan_out[3:0]),
     .req_valid   (req_valid[0]),
     .req_op      (req_op[0]),
     .req_voxel   (req_voxel[0]),
@@ -518,8 +537,8 @@ module pvb
     .clk         (bank_clk[1]),
     .rst_n       (bank_rst_n[1]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[7:4]),
-    .scan_out    (scan_out[7:4]),
+    .scan_in     (bank_scan_in[7:4]),
+    .scan_out    (bank_scan_out[7:4]),
     .req_valid   (req_valid[1]),
     .req_op      (req_op[1]),
     .req_voxel   (req_voxel[1]),
@@ -541,8 +560,8 @@ module pvb
     .clk         (bank_clk[2]),
     .rst_n       (bank_rst_n[2]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[11:8]),
-    .scan_out    (scan_out[11:8]),
+    .scan_in     (bank_scan_in[11:8]),
+    .scan_out    (bank_scan_out[11:8]),
     .req_valid   (req_valid[2]),
     .req_op      (req_op[2]),
     .req_voxel   (req_voxel[2]),
@@ -564,8 +583,8 @@ module pvb
     .clk         (bank_clk[3]),
     .rst_n       (bank_rst_n[3]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[15:12]),
-    .scan_out    (scan_out[15:12]),
+    .scan_in     (bank_scan_in[15:12]),
+    .scan_out    (bank_scan_out[15:12]),
     .req_valid   (req_valid[3]),
     .req_op      (req_op[3]),
     .req_voxel   (req_voxel[3]),
@@ -587,8 +606,8 @@ module pvb
     .clk         (bank_clk[4]),
     .rst_n       (bank_rst_n[4]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[19:16]),
-    .scan_out    (scan_out[19:16]),
+    .scan_in     (bank_scan_in[19:16]),
+    .scan_out    (bank_scan_out[19:16]),
     .req_valid   (req_valid[4]),
     .req_op      (req_op[4]),
     .req_voxel   (req_voxel[4]),
@@ -610,8 +629,8 @@ module pvb
     .clk         (bank_clk[5]),
     .rst_n       (bank_rst_n[5]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[23:20]),
-    .scan_out    (scan_out[23:20]),
+    .scan_in     (bank_scan_in[23:20]),
+    .scan_out    (bank_scan_out[23:20]),
     .req_valid   (req_valid[5]),
     .req_op      (req_op[5]),
     .req_voxel   (req_voxel[5]),
@@ -633,8 +652,8 @@ module pvb
     .clk         (bank_clk[6]),
     .rst_n       (bank_rst_n[6]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[27:24]),
-    .scan_out    (scan_out[27:24]),
+    .scan_in     (bank_scan_in[27:24]),
+    .scan_out    (bank_scan_out[27:24]),
     .req_valid   (req_valid[6]),
     .req_op      (req_op[6]),
     .req_voxel   (req_voxel[6]),
@@ -656,8 +675,8 @@ module pvb
     .clk         (bank_clk[7]),
     .rst_n       (bank_rst_n[7]),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[31:28]),
-    .scan_out    (scan_out[31:28]),
+    .scan_in     (bank_scan_in[31:28]),
+    .scan_out    (bank_scan_out[31:28]),
     .req_valid   (req_valid[7]),
     .req_op      (req_op[7]),
     .req_voxel   (req_voxel[7]),

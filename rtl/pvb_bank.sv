@@ -299,12 +299,14 @@ module pvb_bank
 
   // request rules of the top
 `ifndef SYNTHESIS
-  // Checked only once a reset has cleared the pipeline, so that a random start state
-  // before reset raises no false failure.
+  // Checked only after a reset of four cycles or more has cleared the pipeline, so that a
+  // random start state before reset raises no false failure.
+  int unsigned reset_run = 0;
   logic rules_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    reset_run <= reset_n ? 0 : reset_run + 1;
+    if (reset_run >= 4) begin
       rules_armed <= 1'b1;
     end
     if (reset_n && rules_armed) begin

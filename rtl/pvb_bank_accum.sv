@@ -78,10 +78,12 @@ module pvb_bank_accum
 
   // forward cycles see no read data
 `ifndef SYNTHESIS
+  int unsigned reset_run = 0;
   logic rules_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    reset_run <= reset_n ? 0 : reset_run + 1;
+    if (reset_run >= 4) begin
       rules_armed <= 1'b1;
     end
     if (reset_n && rules_armed) begin

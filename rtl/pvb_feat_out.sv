@@ -195,10 +195,12 @@ module pvb_feat_out #(
 
   // queue checks
 `ifndef SYNTHESIS
+  int unsigned reset_run = 0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_run <= rst_n ? 0 : reset_run + 1;
+    if (reset_run >= 4) begin
       checks_armed <= 1'b1;
     end
     if (rst_n && checks_armed && !phase_init) begin

@@ -23,6 +23,10 @@ module pvb_grid_in
   localparam logic [BEAT_W-1:0] LAST_BEAT = BEAT_W'(BEATS - 1);
 
   logic                      take;
+  logic                      take_q;
+  logic                      tlast_q;
+  logic                      expected_last_q;
+  logic [13:0]               counted;
   logic [13:0]               taken;
   logic [13:0]               total;
   logic                      taken_all;
@@ -41,7 +45,6 @@ module pvb_grid_in
   logic [3:0]                z_shift;
   logic [VOXEL_W-1:0]        voxel;
   logic [16*LANES-1:0]       lanes;
-  logic                      skid_clk;
   logic                      hold_clk;
   logic                      request_clk;
 
@@ -57,54 +60,79 @@ module pvb_grid_in
     z_shift = {1'b0, dim_log[0]} + {1'b0, dim_log[1]} - 4'd2;
     voxel = VOXEL_W'(position[0][5:1]) | (VOXEL_W'(position[1][5:1]) << y_shift) | (VOXEL_W'(position[2][5:1]) << z_shift);
     total = 14'd1 << ({1'b0, dim_log[0]} + {1'b0, dim_log[1]} + {1'b0, dim_log[2]});
+    taken = counted + 14'(take_q);
     skid_next = !advance & (skid_valid | take);
   end
 
   // stream input with a skid entry
+  // The handshake arrives over the partitions from the north pins and feeds only a few flops and
+  // gates, so beats are counted and their tlast checked a cycle after they are taken.
   always_ff @(posedge clk) begin
     if (!rst_n || phase_init) begin
       gin_tready <= 1'b0;
-      taken <= '0;
+      take_q <= 1'b0;
+      counted <= '0;
       taken_all <= 1'b0;
       taken_last <= 1'b0;
-      skid_valid <= 1'b0;
       hold_valid <= 1'b0;
       tlast_error <= 1'b0;
     end else begin
       gin_tready <= active & !skid_next & !taken_all & !(take & taken_last);
+      take_q <= take;
+      counted <= taken;
       if (take) begin
-        taken <= taken + 14'd1;
         taken_all <= taken_last;
         taken_last <= taken + 14'd2 == total;
-      end else begin
-        taken_last <= taken + 14'd1 == total;
       end
-      skid_valid <= skid_next;
       if (advance) begin
         hold_valid <= skid_valid | take;
       end
-      if (take && (gin_tlast != taken_last)) begin
+      if (take_q && (tlast_q != expected_last_q)) begin
         tlast_error <= 1'b1;
       end
     end
   end
 
-  pvb_icg u_skid_gate (
-    .clk         (clk),
-    .enable      (take & !advance),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
+  always_ff @(posedge clk) begin
+    tlast_q <= gin_tlast;
+    expected_last_q <= taken_last;
+  end
 
+  // The gate opens on the registered ready rather than on the handshake, whose valid comes late
+  // over the partitions. A beat loaded without its valid is never read, as hold_valid stays low.
   pvb_icg u_hold_gate (
     .clk         (clk),
-    .enable      (advance & (skid_valid | take)),
+    .enable      (advance & (skid_valid | gin_tready)),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= gin_tdata;
+  // skid entry, for a beat taken while the hold register still sends the one before
+  // With one beat a voxel the hold register takes a beat in every cycle, so it needs none.
+  if (BEATS > 1) begin : gen_skid
+    logic skid_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || phase_init) begin
+        skid_valid <= 1'b0;
+      end else begin
+        skid_valid <= skid_next;
+      end
+    end
+
+    pvb_icg u_skid_gate (
+      .clk         (clk),
+      .enable      (take & !advance),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data <= gin_tdata;
+    end
+  end else begin : gen_no_skid
+    assign skid_valid = 1'b0;
+    assign skid_data = '0;
   end
 
   always_ff @(posedge hold_clk) begin
@@ -166,11 +194,20 @@ module pvb_grid_in
   end
 
   // stream checks
+`ifndef SYNTHESIS
+  int unsigned reset_run = 0;
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && !phase_init) begin
+    reset_run <= rst_n ? 0 : reset_run + 1;
+    if (reset_run >= 4) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed && !phase_init) begin
       assert (!(take && skid_valid)) else $error("grid beat taken while the skid entry is full");
       assert (taken <= total) else $error("more grid beats taken than voxels");
     end
   end
+`endif
 
 endmodule

@@ -56,6 +56,10 @@ module pvb_grid_out
   logic [POINTER_W-1:0]      write_pointer;
   logic [POINTER_W-1:0]      read_pointer;
   logic [QUEUE_COUNT_W-1:0]        count;
+  logic [POINTER_W-1:0]      write_pointer_next;
+  logic [POINTER_W-1:0]      read_pointer_next;
+  logic [QUEUE_COUNT_W-1:0]  count_loaded;
+  logic [QUEUE_COUNT_W-1:0]  count_held;
   logic                      empty;
   logic                      pop;
   logic                      load;
@@ -180,23 +184,33 @@ module pvb_grid_out
     gout_tlast <= empty ? link_last : head_last;
   end
 
+  // queue state after a cycle in which the output register loads and after one in which it holds
+  // gout_tready comes over the partitions from the north pins, so it only picks one of the two.
+  always_comb begin
+    write_pointer_next = (write_pointer == DEPTH_LAST) ? '0 : write_pointer + 1'b1;
+    read_pointer_next = (read_pointer == DEPTH_LAST) ? '0 : read_pointer + 1'b1;
+    count_loaded = (!empty && !link_valid) ? count - 1'b1 : count;
+    count_held = link_valid ? count + 1'b1 : count;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || phase_init) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+    end else if (load) begin
+      if (link_valid && !empty) begin
+        write_pointer <= write_pointer_next;
+      end
+      if (!empty) begin
+        read_pointer <= read_pointer_next;
+      end
+      count <= count_loaded;
     end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == DEPTH_LAST) ? '0 : write_pointer + 1'b1;
+      if (link_valid) begin
+        write_pointer <= write_pointer_next;
       end
-      if (load && !empty) begin
-        read_pointer <= (read_pointer == DEPTH_LAST) ? '0 : read_pointer + 1'b1;
-      end
-      if (load && !empty && !link_valid) begin
-        count <= count - 1'b1;
-      end else if (!load && link_valid) begin
-        count <= count + 1'b1;
-      end
+      count <= count_held;
     end
   end
 
@@ -233,11 +247,20 @@ module pvb_grid_out
   end
 
   // queue checks
+`ifndef SYNTHESIS
+  int unsigned reset_run = 0;
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && !phase_init) begin
+    reset_run <= rst_n ? 0 : reset_run + 1;
+    if (reset_run >= 4) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed && !phase_init) begin
       assert (!(push && count == QUEUE_COUNT_W'(DEPTH) && !(load && !empty))) else $error("grid-out queue overflow");
       assert (!(credit == CREDIT_FULL && entry_return && !issue)) else $error("grid-out credit returned above its limit");
     end
   end
+`endif
 
 endmodule

@@ -60,11 +60,13 @@ module pvb_point_in
   logic [127:0]          product_features;
   logic                  product_last;
 
+  logic [2:0][21:0]      outside_mask_q;
+  logic [2:0][21:0]      clamp_mask_q;
+
   logic [2:0][33:0]      difference;
   logic [2:0][22:0]      half;
   logic [2:0][6:0]       half_up;
   logic [2:0][21:0]      whole;
-  logic [2:0][21:0]      dim;
   logic [2:0]            outside;
   logic [2:0]            clamp_low;
   logic [2:0]            clamp_high;
@@ -176,6 +178,16 @@ module pvb_point_in
     end
   end
 
+  // grid bounds as masks, 2 dim - 1 for the rounded voxel and dim - 1 for the clamp
+  always_ff @(posedge clk) begin
+    if (phase_init) begin
+      for (int a = 0; a < 3; a++) begin
+        outside_mask_q[a] <= (22'd2 << dim_log[a]) - 22'd1;
+        clamp_mask_q[a] <= (22'd1 << dim_log[a]) - 22'd1;
+      end
+    end
+  end
+
   // coordinate times each byte of the scale; the two halves meet in the next stage
   always_ff @(posedge product_clk) begin
     for (int a = 0; a < 3; a++) begin
@@ -189,23 +201,24 @@ module pvb_point_in
   // offset, rounding, bounds and clamp
   // The difference is 16 u, so a voxel is 4096 of it; the rounded voxel is half of
   // (difference >>> 11) + 1, and outside the grid is half below -1 or at 2 dim - 1 and above.
+  // Each bound is all ones below a power of two, so a value reaches it when it has a bit above
+  // the mask or every bit of the mask.
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       difference[a] = {{1{product_high[a][24]}}, product_high[a], 8'd0} + {{9{product_low[a][24]}}, product_low[a]} - offset_q[a];
       half[a] = difference[a][33:11];
       half_up[a] = half[a][6:0] + 7'd1;
       whole[a] = difference[a][33:12];
-      dim[a] = 22'd1 << dim_log[a];
-      outside[a] = (half[a][22] & (half[a] != '1)) | (!half[a][22] & (half[a][21:0] >= {dim[a][20:0], 1'b0} - 22'd1));
+      outside[a] = (half[a][22] & !(&half[a])) | (!half[a][22] & ((|(half[a][21:0] & ~outside_mask_q[a])) | (&(half[a][21:0] | ~outside_mask_q[a]))));
       clamp_low[a] = difference[a][33];
-      clamp_high[a] = !difference[a][33] & (whole[a] >= dim[a] - 22'd1);
+      clamp_high[a] = !difference[a][33] & ((|(whole[a] & ~clamp_mask_q[a])) | (&(whole[a] | ~clamp_mask_q[a])));
       frac[a] = (clamp_low[a] | clamp_high[a]) ? 8'd0 : difference[a][11:4];
       if (!devox) begin
         index[a] = half_up[a][6:1];
       end else if (clamp_low[a]) begin
         index[a] = 6'd0;
       end else if (clamp_high[a]) begin
-        index[a] = 6'(dim[a] - 22'd1);
+        index[a] = clamp_mask_q[a][5:0];
       end else begin
         index[a] = whole[a][5:0];
       end
@@ -237,10 +250,19 @@ module pvb_point_in
   end
 
   // handshake checks
+`ifndef SYNTHESIS
+  int unsigned reset_run = 0;
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && !phase_init) begin
+    reset_run <= rst_n ? 0 : reset_run + 1;
+    if (reset_run >= 4) begin
+      checks_armed <= 1'b1;
+    end
+    if (rst_n && checks_armed && !phase_init) begin
       assert (!(take && skid_valid)) else $error("point taken while the skid entry is full");
     end
   end
+`endif
 
 endmodule

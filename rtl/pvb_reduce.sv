@@ -31,6 +31,9 @@ module pvb_reduce
   for (genvar c = 0; c < 4; c++) begin : gen_column
     logic                    valid_q;
     logic [1:0]              sat_q;
+    logic [LANES-1:0][10:0]  low_sum;
+    logic [LANES-1:0][10:0]  high_sum;
+    logic [LANES-1:0][10:0]  high_sum_carry;
     logic [LANES-1:0][20:0]  sum_q;
 
     always_ff @(posedge slice_clk[c]) begin
@@ -43,10 +46,20 @@ module pvb_reduce
       end
     end
 
+    // The responses leave the partitions late in the cycle, so each sum is a carry select: the
+    // upper bits are added for both carries while the lower ten form theirs.
+    always_comb begin
+      for (int l = 0; l < LANES; l++) begin
+        low_sum[l] = {1'b0, rsp_data[c][20*l +: 10]} + {1'b0, rsp_data[c + 4][20*l +: 10]};
+        high_sum[l] = {rsp_data[c][20*l + 19], rsp_data[c][20*l + 10 +: 10]} + {rsp_data[c + 4][20*l + 19], rsp_data[c + 4][20*l + 10 +: 10]};
+        high_sum_carry[l] = {rsp_data[c][20*l + 19], rsp_data[c][20*l + 10 +: 10]} + {rsp_data[c + 4][20*l + 19], rsp_data[c + 4][20*l + 10 +: 10]} + 11'd1;
+      end
+    end
+
     // response lanes are zero while not valid, so the sums always load
     always_ff @(posedge slice_clk[c]) begin
       for (int l = 0; l < LANES; l++) begin
-        sum_q[l] <= {rsp_data[c][20*l + 19], rsp_data[c][20*l +: 20]} + {rsp_data[c + 4][20*l + 19], rsp_data[c + 4][20*l +: 20]};
+        sum_q[l] <= {low_sum[l][10] ? high_sum_carry[l] : high_sum[l], low_sum[l][9:0]};
       end
     end
 

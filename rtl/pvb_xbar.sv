@@ -325,12 +325,14 @@ module pvb_xbar
 
   // slot checks
 `ifndef SYNTHESIS
-  // Checked only once a reset has cleared the pipeline, so that a random start state
-  // before reset raises no false failure.
+  // Checked only after a reset of four cycles or more has cleared the pipeline, so that a
+  // random start state before reset raises no false failure.
+  int unsigned reset_run = 0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge point_clk) begin
-    if (!rst_n) begin
+    reset_run <= rst_n ? 0 : reset_run + 1;
+    if (reset_run >= 4) begin
       checks_armed <= 1'b1;
     end
     if (rst_n && checks_armed) begin
