@@ -22,3 +22,16 @@ bank-route-6,pvb_bank,detailed route,-19.8,-612.3,5.8,0,not finished,not kept,no
 bank-route-7,pvb_bank,detailed route,-2.3,-5.5,8.8,39,0,15908,30798,14.5,pvb_bank_routed.rst
 bank-route-8,pvb_bank,detailed route,-10.3,-43.6,7.7,6,0,15947,31121,14.4,pvb_bank_routed.rst
 bank-route-9,pvb_bank,sign-off,5.8,0.0,7.9,34,0,15912,30520,14.7,pvb_bank_routed.rst
+top-place-9,pvb,placement,-37.5,-140.2,17.3,0,not routed,213626,60232,16.0,pvb_placed_closing.rst
+top-place-10,pvb,placement,-29.3,-64.5,6.4,0,not routed,213345,57805,8.7,pvb_placed_closing.rst
+top-place-11,pvb,placement,15.1,0.0,17.6,0,not routed,213162,57037,12.1,pvb_placed_closing.rst
+top-place-12,pvb,placement,-126.7,-2998.4,4.0,0,not routed,213081,56770,12.3,pvb_placed_closing.rst
+top-place-13,pvb,placement,-85.7,-503.5,24.4,0,not routed,213049,56434,11.0,pvb_placed_closing.rst
+top-place-14,pvb,placement,-536.4,-7362.1,-0.1,0,not routed,not kept,not kept,not kept,pvb_placed_closing.rst
+top-place-15,pvb,placement,-16.5,-34.9,17.5,0,not routed,213161,57288,11.0,pvb_placed_closing.rst
+top-place-16,pvb,placement,-65.4,-129.2,17.0,0,not routed,not kept,not kept,not kept,pvb_placed_closing.rst
+top-place-17,pvb,placement,-67.5,-914.7,17.5,0,not routed,212923,55943,10.7,pvb_placed_closing.rst
+top-place-18,pvb,placement,-67.0,-612.9,21.9,0,not routed,213177,57430,11.9,pvb_placed_closing.rst
+top-place-19,pvb,placement,-100.6,-598.2,22.2,0,not routed,213133,57042,8.8,pvb_placed_closing.rst
+top-place-20,pvb,placement,-61.3,-645.1,25.1,0,not routed,213168,57493,8.4,pvb_placed_closing.rst
+top-place-21,pvb,placement,-74.0,-1488.2,22.8,0,not routed,213184,57541,9.0,pvb_placed_closing.rst

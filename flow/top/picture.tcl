@@ -6,7 +6,7 @@ foreach flavor {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
 read_lef $bank_views/pvb_bank.lef
-read_def build/pvb/5_3_placed.def
+read_def [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/pvb"}]/5_3_placed.def
 
 # partitions, cells and pins, without the supply grid
 set hidden {}

@@ -17,6 +17,13 @@ repair_design -case_ports -max_wire_length 80
 detailed_placement
 
 # setup on estimated wires, with ideal clocks
+# The repair goes on past ends that stay missed, so that those within reach close too. A first
+# pass stops early where it takes the target to be out of reach, timing the enables of clock gates
+# for the tree to come, and the second closes from its result what the first left.
+estimate_parasitics -placement
+set_opt_config -close_reachable 1
+repair_timing -setup -setup_margin 0
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement

@@ -8,8 +8,9 @@ proc centre {inst} {
 }
 
 # Chains run by location: the flops of one clock are cut into equal slices along the band, and
-# each slice is walked north up its west half and back south down its east half, in strips of
-# 10 um, so that a chain starts and ends near the south edge, where its scan pins are.
+# each slice is walked north up one half and back south down the other, in strips of 10 um, so
+# that a chain starts and ends near the south edge, where its scan pins are. The chain ends in
+# the half nearer the pins, as its output has less time than its input.
 proc walk_strips {items north} {
   set strip [ord::microns_to_dbu 10.0]
   set strips {}
@@ -34,7 +35,7 @@ proc walk_strips {items north} {
   }
   return $order
 }
-proc chain_order {insts chains} {
+proc chain_order {insts chains pins_x} {
   set placed {}
   foreach inst $insts {
     lappend placed [concat $inst [centre $inst]]
@@ -45,8 +46,13 @@ proc chain_order {insts chains} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set slice [lrange $placed [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
     set half [expr {[llength $slice] / 2}]
-    lappend orders [concat [walk_strips [lrange $slice 0 [expr {$half - 1}]] 1] \
-      [walk_strips [lrange $slice $half end] 0]]
+    set west [lrange $slice 0 [expr {$half - 1}]]
+    set east [lrange $slice $half end]
+    if {[lindex $slice $half 1] > $pins_x} {
+      lappend orders [concat [walk_strips $east 1] [walk_strips $west 0]]
+    } else {
+      lappend orders [concat [walk_strips $west 1] [walk_strips $east 0]]
+    }
   }
   return $orders
 }
@@ -138,11 +144,14 @@ proc stitch {chain order} {
   puts [format "chain %d: %d flops" $chain [llength $order]]
 }
 
-# scan flops by clock
+# scan flops by clock, without the plain flops of the partitions' chains
 proc scan_flops {clock} {
   set insts {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
+    if {[regexp $::partition_chain_flops [$inst getName]]} {
+      continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lappend insts $inst
     }
@@ -161,6 +170,17 @@ if {$unchained} {
   error "$unchained scan flops have neither clk nor hclk"
 }
 
+# middle of the scan pins
+set pin_centres {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend pin_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set pin_centres [lsort -integer $pin_centres]
+set pins_x [expr {([lindex $pin_centres 0] + [lindex $pin_centres end]) / 2}]
+
 # seven chains on clk, 32 to 38, and one on hclk, 39
 foreach {flops first_chain chains} [list $core_flops 32 7 $fabric_flops 39 1] {
   set pairs [synchronizer_pairs $flops]
@@ -171,7 +191,7 @@ foreach {flops first_chain chains} [list $core_flops 32 7 $fabric_flops 39 1] {
     }
   }
   set chain $first_chain
-  foreach order [chain_order $walked $chains] {
+  foreach order [chain_order $walked $chains $pins_x] {
     stitch $chain [with_second_stages $order $pairs]
     incr chain
   }
@@ -180,5 +200,13 @@ global_connect
 
 # the new wires take their part in placement
 global_placement -incremental -timing_driven -routability_driven -density $placement_density
+
+# the regions of the first placement end here, before the port and repair buffers
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 save_stage 5_2_stitch

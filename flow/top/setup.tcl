@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set build build/pvb
+set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/pvb"}]
 set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "build/pvb_bank"}]
 set thresholds {LVT RVT SLVT}
 set_thread_count 4
@@ -15,6 +15,10 @@ read_liberty $bank_views/pvb_bank_ss.lib
 
 # cells that the repairs leave alone, as in synthesis
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Flops that carry the partitions' scan chains to and from the scan pins belong to those chains and
+# stay plain flops outside the top's own chains. Names at the top keep the netlist's escapes.
+set partition_chain_flops {^gen_scan_pipe\\?\[[0-9]+\\?\]\.}
 
 # The cells fill about a fifth of the rows; a target well above that keeps each group of
 # logic close to the partition pins and ports that it serves.

@@ -1,7 +1,8 @@
-TOP_BUILD := build/pvb
+TOP_BUILD ?= build/pvb
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_RTL := $(if $(wildcard designs/pvb.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pvb.json"))["files"]))'),rtl/pvb_pkg.sv $(filter-out rtl/pvb_pkg.sv,$(wildcard rtl/*.sv)))
 TOP_SDC := constraints/pvb_func.sdc constraints/pvb_shift.sdc constraints/pvb_common.sdc
+TOP_SYNTH_SDC := constraints/pvb_synth.sdc
 TOP_SETUP := flow/top/setup.tcl
 TOP_BANK_VIEWS := $(BANK_BUILD)/pvb_bank.lef $(BANK_BUILD)/pvb_bank_ss.lib
 TOP_THREADS := 4
@@ -22,15 +23,15 @@ endef
 
 define top_stage
 	@mkdir -p $(TOP_LOGS)
-	$(PNR) $(PNR_FLAGS) flow/top/$(1).tcl > $(TOP_LOGS)/$(1).log 2>&1 || (tail -30 $(TOP_LOGS)/$(1).log; false)
+	TOP_BUILD=$(TOP_BUILD) $(PNR) $(PNR_FLAGS) flow/top/$(1).tcl > $(TOP_LOGS)/$(1).log 2>&1 || (tail -30 $(TOP_LOGS)/$(1).log; false)
 endef
 
 # synthesis, with the partition as a hardened block
-$(eval $(call top_inputs,synth,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_BANK_VIEWS)))
+$(eval $(call top_inputs,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(SYNTH_SCRIPT) $(TOP_BANK_VIEWS)))
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.inputs
 	@mkdir -p $(TOP_LOGS)
 	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) -threads $(TOP_THREADS) -top pvb -files "$(TOP_RTL)" \
-	  -sdc constraints/pvb_func.sdc -blackboxes pvb_bank -macro_libs $(BANK_BUILD)/pvb_bank_ss.lib \
+	  -sdc $(TOP_SYNTH_SDC) -blackboxes pvb_bank -macro_libs $(BANK_BUILD)/pvb_bank_ss.lib \
 	  -macro_lefs $(BANK_BUILD)/pvb_bank.lef -out $@ -reports $(TOP_BUILD)/reports \
 	  > $(TOP_LOGS)/synth.log 2>&1 || (tail -30 $(TOP_LOGS)/synth.log; false)
 
@@ -68,7 +69,7 @@ $(TOP_BUILD)/5_3_placed.odb $(TOP_BUILD)/5_3_placed.def &: $(TOP_BUILD)/repair.i
 $(eval $(call top_inputs,picture,$(TOP_BUILD)/5_3_placed.def $(BANK_BUILD)/pvb_bank.lef flow/top/picture.tcl))
 doc/images/pvb_placed.png: $(TOP_BUILD)/picture.inputs
 	@mkdir -p $(@D) $(TOP_LOGS)
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
+	TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	  || (tail -30 $(TOP_LOGS)/picture.log; false)
 
 top-synth: $(TOP_BUILD)/1_synth.v
