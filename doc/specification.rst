@@ -88,7 +88,9 @@ operation on a voxel takes ``BEATS = ceil(16/LANES)`` beats. LANES sets the mult
 array, the response bus, the width of grid beats inside the unit and the top's reduction.
 The scatter accumulator updates all 16 channels of a voxel at once at every LANES. Scatter
 takes up to two points every BEATS cycles and devoxelization one point every BEATS cycles.
-LANES is set after the first synthesis to bring the total nearest 320,000 cells.
+LANES is set after the first synthesis to bring the total nearest 320,000 cells. At 16, the
+largest accepted value, a partition synthesizes to about 24,300 cells, under the estimate of
+36,000, so LANES is 16, the value nearest the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +112,10 @@ LANES is set after the first synthesis to bring the total nearest 320,000 cells.
      - 320
      - 160
      - 120
-   * - devoxelization latency, 15 + BEATS
+   * - devoxelization latency, 14 + BEATS (measured by the testbench)
+     - 15
      - 16
      - 17
-     - 18
 
 Levels and instances
 --------------------
@@ -124,16 +126,16 @@ Levels and instances
 
    * - Level
      - Instances
-     - Estimated cells
+     - Planned cells
      - Sign-off
    * - ``pvb_bank``
      - ``u_bank0`` to ``u_bank7``
-     - 36,000 each
+     - 24,300 each synthesized, about 30,500 routed
      - cells up to 72,000, static IR drop 1.0%, signals and supply up to M5, SRAM power,
        macro area
    * - ``pvb``
      - the top
-     - 33,000
+     - 47,300 synthesized, about 57,500 placed
      - cells up to 66,000, static IR drop 2.0%, signals up to M7, supply up to M9, port
        budgets, throughput and latency goals
 
@@ -397,16 +399,20 @@ Devoxelization latency
    * - 16
      - rounding and the ``ft`` output register
 
-The ``ft`` handshake of a point's beat comes 15 + BEATS cycles after its ``pt0``
-handshake, with the earlier lane beats staged in ``pvb_feat_out``. LANES 6 reaches the
-18-cycle limit with nothing to spare. The FIFO in ``pvb_feat_out`` is bypassed when empty.
+The table is the plan's budget. The built pipeline is one cycle shorter: the ``ft``
+handshake of a point's beat comes 14 + BEATS cycles after its ``pt0`` handshake, with the
+earlier lane beats staged in ``pvb_feat_out``, so LANES 6 stays one cycle inside the
+18-cycle limit. The FIFO in ``pvb_feat_out`` is bypassed when empty.
 
 Floorplan
 ---------
 
 The partition outline comes from the first synthesis at 63% utilization (cells and macros
-over the core area). The first estimate is 145 x 176 um, aspect 1.21. The eight sum SRAMs
-stand in two tiers of four, 8 um apart. Each tier reads, west to east, SRAM (MY), logic
+over the core area). It is 133.92 x 190.08 um (core 129.60 x 185.76 um, aspect 1.42), in
+place of the first estimate of 145 x 176 um: M1 to M4 are blocked over the SRAMs, so the
+wiring between the logic columns and the port registers needs a band of about 17 um above
+the tiers and a channel of 8.64 um between them. The eight sum SRAMs stand in two tiers of
+four. Each tier reads, west to east, SRAM (MY), logic
 column, SRAM (R0), SRAM (MY), logic column, SRAM (R0), so every SRAM faces its pins (M4,
 on one long edge) into a logic column. The west logic column serves channels 0 to 7 and
 the east one channels 8 to 15, so no lane crosses between the columns. The count SRAM
@@ -417,7 +423,8 @@ The top places the partitions in two rows of four, the south row ``u_bank0`` to
 ``u_bank3`` in R0 and the north row ``u_bank4`` to ``u_bank7`` in MX, from west to east, so
 that every partition's pin edge faces the band of top logic between the rows. The
 channels between partitions in a row are 12 um wide and hold no logic. A 10 um margin
-runs round the die for the port buffers.
+runs round the die for the port buffers, the scan pipeline flops and the port registers of
+the grid streams. The die is 591.84 x 460.89 um, with a band of 60.21 um.
 
 Along the band, from west to east, stand point ingress and the crossbar scheduler beside
 the ``pt`` pins, then four bank-column slices, each under its two partitions' pin edges and
@@ -513,8 +520,12 @@ Scan
 Every flop is a scan flop, stitched by location after the first global placement. A
 partition has four chains. The top has seven ``clk`` chains and one ``hclk`` chain. Chain
 ``4k + j`` is chain j of bank k, chains 32 to 38 are the top's ``clk`` chains and chain 39
-is the ``hclk`` chain. Clock gates take ``scan_en`` on their test enable, and ``scan_en``
-has a buffer tree. No chain ends on a synchronizer's first stage. The kit's scan flop has
+is the ``hclk`` chain. A partition chain is carried from the south scan pins to its
+partition and back through one pipeline flop at each end, on the ungated ``clk`` and
+placed beside the scan pins, so top chain ``4k + j`` is chain j of bank k plus two bits.
+These flops keep the partition chain ends, up to about 480 um from the pins, out of the
+functional port budget. Clock gates take ``scan_en`` on their test enable, and
+``scan_en`` has a buffer tree. No chain ends on a synchronizer's first stage. The kit's scan flop has
 only an inverted output, so a chain inverts at each flop. Shift runs at 100 MHz on both
 clocks.
 
@@ -572,13 +583,16 @@ Core clock. An HBM3 channel is 64 bits wide, so at 5.6 Gb/s a pin it carries 64 
 bits = 64 bytes a cycle, so they match two channels at 89.6 / 64 = 1.4 GHz, a period of
 714 ps.
 
-Partition area. The nine macros cover 8 x 16.72 x 84.0 + 8.36 x 42.0 = 11,587 um2. At an
-average of about 0.125 um2 a cell, 36,000 cells take about 4,500 um2. At 63% utilization
-the outline is (11,587 + 4,500) / 0.63 = 25,535 um2, so 145 x 176 um (25,520 um2, aspect
-1.21). The height is set by two SRAM tiers (2 x 84 um plus 8 um).
+Partition area. The nine macros cover 8 x 16.72 x 84.0 + 8.36 x 42.0 = 11,587 um2. The
+first estimate took about 0.125 um2 a cell, so 36,000 cells at about 4,500 um2, and at 63%
+utilization (11,587 + 4,500) / 0.63 = 25,535 um2, 145 x 176 um. The first synthesis gave
+24,347 cells and 3,566 um2 counted as scan flops, so the core is (11,587 + 3,566) / 0.63 =
+24,052 um2. The height is set by two SRAM tiers (2 x 84 um), the band above them and a
+channel between them, 185.76 um on the 2.16 um row grid, and the width follows as 129.60
+um.
 
-Die size. The width is 4 x 145 + 3 x 12 + 2 x 10 = 636 um and the height is 2 x 176 + 60 +
-2 x 10 = 432 um, 0.275 mm2. The 60 um band gives about 1,250 M4 tracks (48 nm pitch) and 940
+Die size. The first estimate was 4 x 145 + 3 x 12 + 2 x 10 = 636 um by 2 x 176 + 60 + 2 x 10
+= 432 um. With the partition at 133.92 x 190.08 um the die is 591.84 x 460.89 um, 0.273 mm2. The 60 um band gives about 1,250 M4 tracks (48 nm pitch) and 940
 M6 tracks (64 nm) east to west, about 2,190 in all, for the two broadcast points (about
 340 wires), the grants, the partial sums moving east and the grid data.
 
@@ -586,8 +600,8 @@ Pin counts. The top has 518 point pins, 259 feature pins, 518 grid pins and 172 
 (87 AHB-Lite and interrupt, 4 clock and reset, 81 scan), 1,467 in all. The grid pins over
 two partitions' width (about 290 um) use about one M7 track (64 nm) in nine, where the
 12 um middle channel alone would give about 437 tracks on M5 and M7 against 518 pins. A
-partition at LANES 16 has 632 signal pins on its 145 um north edge, which gives about
-3,000 M5 tracks (48 nm).
+partition at LANES 16 has 632 signal pins on its 134 um north edge, which gives about
+2,790 M5 tracks (48 nm).
 
 Clock insertion. The trunk from the south pin to the band centre runs about 220 um and
 the band trunk to the farthest tap about 300 um. With the root gate and a 200 ps partition
