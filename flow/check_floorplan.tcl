@@ -298,6 +298,11 @@ if {$misplaced > 0} {
   pass "$signal_pins signal pins on their planned sides"
 }
 
+# A partition chain passes one pipeline flop at each end at the top, and repair buffers.
+proc pipe_flop {inst} {
+  return [regexp {gen_scan_pipe} [$inst getName]]
+}
+
 # scan chains, traced from each scan input through the scan flops to its output
 proc scan_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
@@ -336,7 +341,7 @@ proc next_on_chain {net} {
 set flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match DFF* $master_name]} {
+  if {[string match DFF* $master_name] && ![pipe_flop $inst]} {
     fail "[$inst getName] is a plain flop ($master_name)"
   }
   if {[scan_flop $inst]} {
@@ -372,10 +377,13 @@ foreach chain $chains {
       break
     }
     incr length
+    set last $next
     set net [[$next findITerm QN] getNet]
   }
   if {!$ended} {
     fail "chain $chain does not reach scan_out\[$chain\] (traced $length flops)"
+  } elseif {[regexp {sync.*first} [$last getName]]} {
+    fail "chain $chain ends on the synchronizer stage [$last getName]"
   } else {
     pass "chain $chain holds $length flops"
   }
@@ -386,23 +394,65 @@ if {$chained != $flops} {
 } else {
   pass "all $flops scan flops on the chains"
 }
+proc nets_ahead {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master_name] || ([pipe_flop $inst] && [[$iterm getMTerm] getName] eq "D")} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc reaches {net wanted} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 24 && [llength $nets] > 0} {incr depth} {
+    set further {}
+    foreach one $nets {
+      if {[{*}$wanted $one]} {
+        return 1
+      }
+      lappend further {*}[nets_ahead $one]
+    }
+    set nets $further
+  }
+  return 0
+}
+
+proc has_bank_pin {inst_name pin net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] eq $inst_name && [[$iterm getMTerm] getName] eq $pin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc has_port {port net} {
+  return [expr {$port in [lmap term [$net getBTerms] {$term getName}]}]
+}
+
 if {$level eq "pvb"} {
   for {set k 0} {$k < 8} {incr k} {
     for {set j 0} {$j < 4} {incr j} {
       set chain [expr {4 * $k + $j}]
-      foreach {port pin} [list scan_in\[$chain\] scan_in\[$j\] scan_out\[$chain\] scan_out\[$j\]] {
-        set bterm [$block findBTerm $port]
-        set joined 0
-        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-          foreach iterm [[$bterm getNet] getITerms] {
-            if {[[$iterm getInst] getName] eq "u_bank$k" && [[$iterm getMTerm] getName] eq $pin} {
-              set joined 1
-            }
-          }
-        }
-        if {!$joined} {
-          fail "$port does not reach u_bank$k/$pin"
-        }
+      set bterm [$block findBTerm scan_in\[$chain\]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || ![reaches [$bterm getNet] [list has_bank_pin u_bank$k scan_in\[$j\]]]} {
+        fail "scan_in\[$chain\] does not reach u_bank$k/scan_in\[$j\]"
+      }
+      set inst [$block findInst u_bank$k]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm scan_out\[$j\]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![reaches [$iterm getNet] [list has_port scan_out\[$chain\]]]} {
+        fail "u_bank$k/scan_out\[$j\] does not reach scan_out\[$chain\]"
       }
     }
   }

@@ -35,3 +35,4 @@ top-place-18,pvb,placement,-67.0,-612.9,21.9,0,not routed,213177,57430,11.9,pvb_
 top-place-19,pvb,placement,-100.6,-598.2,22.2,0,not routed,213133,57042,8.8,pvb_placed_closing.rst
 top-place-20,pvb,placement,-61.3,-645.1,25.1,0,not routed,213168,57493,8.4,pvb_placed_closing.rst
 top-place-21,pvb,placement,-74.0,-1488.2,22.8,0,not routed,213184,57541,9.0,pvb_placed_closing.rst
+top-place-22,pvb,placement,7.7,0.0,21.4,0,not routed,213226,57711,9.4,pvb_placed_final_views.rst

@@ -170,7 +170,7 @@ bank-scan-stitch: $(BANK_BUILD)/scan_stitch.odb
 bank-place: $(BANK_BUILD)/placed.odb
 bank-views: $(BANK_BUILD)/pvb_bank_ss.lib $(BANK_BUILD)/pvb_bank_tt.lib $(BANK_BUILD)/pvb_bank_ff.lib
 bank-picture: doc/images/pvb_bank_placed.png
-bank: bank-place bank-views bank-picture
+bank: bank-place bank-views bank-picture bank-final
 bank-cts: $(BANK_BUILD)/cts.odb
 bank-cts-repair: $(BANK_BUILD)/cts_repair.odb
 bank-global-route: $(BANK_BUILD)/global_route.odb

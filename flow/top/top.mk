@@ -4,7 +4,7 @@ TOP_RTL := $(if $(wildcard designs/pvb.json),$(shell python3 -c 'import json; pr
 TOP_SDC := constraints/pvb_func.sdc constraints/pvb_shift.sdc constraints/pvb_common.sdc
 TOP_SYNTH_SDC := constraints/pvb_synth.sdc
 TOP_SETUP := flow/top/setup.tcl
-TOP_BANK_VIEWS := $(BANK_BUILD)/pvb_bank.lef $(BANK_BUILD)/pvb_bank_ss.lib
+TOP_BANK_VIEWS := $(BANK_BUILD)/views/pvb_bank.lef $(BANK_BUILD)/views/pvb_bank_ss.lib
 TOP_THREADS := 4
 OPENROAD ?= openroad
 
@@ -31,8 +31,8 @@ $(eval $(call top_inputs,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(SYNTH_SC
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.inputs
 	@mkdir -p $(TOP_LOGS)
 	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) -threads $(TOP_THREADS) -top pvb -files "$(TOP_RTL)" \
-	  -sdc $(TOP_SYNTH_SDC) -blackboxes pvb_bank -macro_libs $(BANK_BUILD)/pvb_bank_ss.lib \
-	  -macro_lefs $(BANK_BUILD)/pvb_bank.lef -out $@ -reports $(TOP_BUILD)/reports \
+	  -sdc $(TOP_SYNTH_SDC) -blackboxes pvb_bank -macro_libs $(BANK_BUILD)/views/pvb_bank_ss.lib \
+	  -macro_lefs $(BANK_BUILD)/views/pvb_bank.lef -out $@ -reports $(TOP_BUILD)/reports \
 	  > $(TOP_LOGS)/synth.log 2>&1 || (tail -30 $(TOP_LOGS)/synth.log; false)
 
 # floorplan: die, partitions, channels, rows, taps and pins
@@ -66,7 +66,7 @@ $(TOP_BUILD)/5_3_placed.odb $(TOP_BUILD)/5_3_placed.def &: $(TOP_BUILD)/repair.i
 	$(call top_stage,repair)
 
 # picture of the placed top
-$(eval $(call top_inputs,picture,$(TOP_BUILD)/5_3_placed.def $(BANK_BUILD)/pvb_bank.lef flow/top/picture.tcl))
+$(eval $(call top_inputs,picture,$(TOP_BUILD)/5_3_placed.def $(BANK_BUILD)/views/pvb_bank.lef flow/top/picture.tcl))
 doc/images/pvb_placed.png: $(TOP_BUILD)/picture.inputs
 	@mkdir -p $(@D) $(TOP_LOGS)
 	TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
