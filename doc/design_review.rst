@@ -25,33 +25,35 @@ covers the case yet.
        BEATS 3 every back-to-back pair collides.
      - Read at r and write at r+1. A new voxel starts only after a cycle in which its bank
        took no update, and a same-voxel update may follow at once through the forward path.
-     - bench run scatter slots (starts at spacing 1 to 4 in one bank, same-voxel runs of 1
-       to 8, voxels sharing a count word), bench assertion of no read and write in one
-       cycle on any SRAM, flat timing of the SRAM loop at SS
+     - bench run ``test=voxel`` (starts at spacing 1 to 4 in one bank, same-voxel runs, voxels
+       sharing a count word) and the partition's own assertions of the slot rule and of no
+       read and write in one cycle on any SRAM, live in every run; the SRAM-to-SRAM loop is
+       the partition's worst setup path at sign-off, +5.8 ps at SS
    * - R2
      - high
      - A request carrying only the packed index cannot tell x0 = 2 from x0 = 3, which
        need x = 2 and x = 4 in bank 0, and an increment at x0 = 31 carries into y.
      - The top's column slice computes each bank's corner index, factor selects and
        outside flag.
-     - bench run devox against the model, with odd and even indices on every axis and
-       both edges in every bank (test case ``pass_8x4x4``)
+     - bench runs ``test=devox`` and ``test=cases`` (``pass_8x4x4``: odd and even indices on
+       every axis, both edges, every bank)
    * - R3
      - medium
      - Below LANES 16 the forward path added channels 8 to 15 of one point into channels
        0 to 7 of the next, and lanes crossed between the two logic columns.
      - The accumulator updates all 16 channels at every LANES. LANES is even, and each
        logic column steps its LANES/2 lanes through its own eight channels.
-     - model self-test across LANES 6 to 16, bench run at LANES 8 (a build of its own,
-       outside sign-off), partition placement at the chosen LANES without overflow
+     - model self-test across LANES 6 to 16, the testbench built at LANES 8 (``make
+       bench-lanes8``, outside sign-off), and the partition placed and routed at LANES 16
+       without overflow
    * - R4
      - medium
      - Scattering to floor(u) put voxel i at i + 1/2 while interpolation put it at i, so a
        uniform field came back at 16 of 64 near the upper edge.
      - Scatter to round(u), interpolate between floor(u) and floor(u) + 1 with u clamped
        into the grid, and call a point outside when round(u) is outside.
-     - model self-test uniform field, bench run uniform field (test case
-       ``uniform_4x2x8``), edge points included
+     - bench runs ``test=uniform`` and ``test=cases`` (``uniform_4x2x8``), edge points
+       included
    * - R5
      - high
      - A synchronous reset never reached flops behind a stopped root gate, so banks kept
@@ -59,9 +61,9 @@ covers the case yet.
        reset.
      - The registered core reset forces every gate on, dispatch waits for the reset
        pipeline to drain, and the minimum reset lengths cover the whole pipeline.
-     - bench run resets (each reset alone in mid-traffic with gates closed, a command in
-       the first cycle after each reset), gate-level runs from random start states, the
-       four-state run with no control output unknown after reset
+     - bench runs ``test=reset_traffic`` and ``test=reset_both`` (from a random start
+       state, with a command in the first cycle after each reset), and the four-state run of
+       the testbench
    * - R6
      - high
      - With a toggle handshake, ``hresetn`` alone turned the request back to 0, which the
@@ -70,39 +72,39 @@ covers the case yet.
      - Four-phase level handshake. The sender's reset drops the request, and the
        receiver's reset makes the acknowledge follow the synchronized request.
        core_in_reset reaches ``hclk``, and a command written while it is set gets ERROR.
-     - bench run resets (each reset alone at every cycle offset of a command and of a
-       snapshot, both together, random start states), bench check that no phase starts
-       without a command write
+     - bench run ``test=reset_handshake``, and the bench's check that no phase starts
+       without a CMD write
    * - R7
      - medium
      - SCATTER ended only when both ports had delivered ``tlast``, so a pass with every
        point on ``pt0`` never ended.
      - SCATTER carries a port mask and ends on the ``tlast`` of each enabled port, after
        the accumulators have drained.
-     - bench run single-port scatter on each port (test case ``uniform_4x2x8`` uses
-       ``pt1`` alone), bench run with ``tlast`` on the two ports in different cycles
+     - bench run ``test=ports`` (single-port passes on each port, ``tlast`` of the two
+       ports in different cycles)
    * - R8
      - high
      - Root-gate enable flops on the ungated tap were clocked about 240 ps before every
        other flop while fed at the balanced latency, 240 ps of skew against 120.
      - The enable flops sit beside their gates but are clocked from the balanced branch.
        The enable keeps about 470 ps to the gate's next edge.
-     - per-instance clock report with every flop and SRAM clock pin, enable flops
-       included, and flat timing of the clock-gating checks
+     - open until the top's clock tree and its per-instance clock report are built
    * - R9
      - high
      - 518 grid pins over the 12 um north middle channel, which gives about 437 tracks on
        M5 and M7.
      - The grid pins are spread along the north edge above ``u_bank5`` and ``u_bank6``,
        with their wires on M7 over those partitions.
-     - top pin placement and global route without overflow, port timing at 380 ps
+     - top placement ``top-place-22``: pins spread as planned, global route without
+       overflow, grid ports met at 380 ps on estimated wires
    * - R10
      - high
      - A crossbar at the west end sent eight request buses (about 2,350 wires) east along
        a 60 um band with about 2,190 M4 and M6 tracks.
      - The two normalized points are broadcast along the band, each column slice selects
        and registers its banks' requests, and only grants leave the scheduler.
-     - top global route without overflow, with its congestion map kept in the run record
+     - top placement ``top-place-22``: global route without overflow, tightest spot
+       115% of what detailed routing can fill, in the band
    * - R11
      - medium
      - A stream in which successive points merely use distinct banks allows a 0, 1, 0, 1
@@ -110,7 +112,8 @@ covers the case yet.
        testbench's choice.
      - The workload stream puts point i in bank i mod 8, with the even points on ``pt0``
        and the odd ones on ``pt1``. Random and same-voxel rates are reported too.
-     - bench run workload, scatter rate against the goal of 98%
+     - bench run ``test=workload``: scatter rate 100% of the stated rate against the goal of
+       98%
    * - R12
      - high
      - The registered reset reaches a partition two edges after the core reset releases.
@@ -120,8 +123,8 @@ covers the case yet.
      - Every gate stays forced on until the release has passed the last partition
        register and every bank pipeline, plus one edge, and no command starts before then
        (the drain, seen as core_in_reset).
-     - bench run resets with memories filled with random data before reset and CLEAR as
-       the first command, checked by reading the whole grid back
+     - bench run ``test=reset_both``: memories filled before a reset, CLEAR as the first
+       command after ``rst_n`` alone and after both resets, address 0 of every SRAM read back
    * - R13
      - high
      - A transfer sampled in the first ``hclk`` cycle after ``hresetn`` rises, with the
@@ -130,8 +133,8 @@ covers the case yet.
        ``ahb_hreadyout`` hides it.
      - Address-phase control is captured by flops without reset. ``ahb_hreadyout`` stays
        low until the reset ends, then the transfer completes normally.
-     - bench run AHB reset, with ``ahb_hready`` driven on its own and a write and a read
-       in each of the first cycles after ``hresetn``
+     - bench run ``test=reset_handshake``, with ``ahb_hready`` driven on its own and an
+       access in each of the first cycles after ``hresetn``
    * - R14
      - high
      - The averaged grid had no defined binary point or rounding. Sum 3 and count 2 could
@@ -141,8 +144,8 @@ covers the case yet.
      - The average is Q8.8, rounded to nearest. Ties cannot occur for counts up to 255.
        The 25-bit table reciprocal gives exactly that result for every reachable sum and
        count, checked exhaustively by the model (8,323,455 pairs, one bit of margin).
-     - model self-test, bench run GRID_OUT against the model's expected beats (all three
-       test cases)
+     - model self-test (exhaustive), bench runs ``test=cases`` and ``test=workload`` (every
+       GRID_OUT beat against the expected averages)
    * - R15
      - medium
      - A command written while another was pending or running had no defined outcome.
@@ -151,8 +154,8 @@ covers the case yet.
      - busy is set in ``hclk`` from the accepted write until the handshake completes or a
        core reset drops the command. A command written while it is set gets ERROR and
        leaves the pending command unchanged.
-     - bench run commands, with CMD writes at every ``hclk`` offset of a pending and a
-       running phase, checking ERROR and the running phase's results
+     - bench run ``test=ahb``: CMD writes while a command is pending and while a phase runs
+       get ERROR and leave the running phase's results unchanged
    * - R16
      - high
      - The top's IR analysis was given no partition current. Eight partitions draw at

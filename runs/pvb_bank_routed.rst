@@ -5,23 +5,23 @@ Run ``bank-route-9`` is ``make bank-final`` from the RTL with the floorplan of `
 8.64 um between the tiers, kept free of cells over the SRAM columns, middle SRAMs 74 nm apart). After
 placement the flow runs:
 
-===============  ============================================================================
-Stage            What it does
-===============  ============================================================================
-``cts``          tree from ``clk`` to 2,457 flops, nine leaf gates and nine SRAM clock pins, SLVT
-                 buffers, ``-max_skew 40``, trunk nets on M4 and M5 at twice the spacing
-``cts_repair``   a buffer for each port that meets logic, constraints read again so that the
-                 port budgets take the tree's mean arrival, setup and hold repair with SS and FF
-                 loaded, two rounds
-``global_route`` global route at 75% of the tracks, one repair, the touched nets routed again
-``route``        detailed route, repair on extracted wires (each round routed and extracted
-                 again), checks
-``finish``       fillers of each threshold, final database, DEF and netlist
-GDS              the DEF streamed by KLayout with the platform's layer map and merged with the
-                 cells' layouts; the SRAMs have none and stay empty
-views            abstract LEF, and Liberty at SS, TT and FF, each in a session of its own, from the
-                 constraints without input drivers, on extracted wires
-===============  ============================================================================
+================  ============================================================================
+Stage             What it does
+================  ============================================================================
+``cts``           tree from ``clk`` to 2,457 flops, nine leaf gates and nine SRAM clock pins, SLVT
+                  buffers, ``-max_skew 40``, trunk nets on M4 and M5 at twice the spacing
+``cts_repair``    a buffer for each port that meets logic, constraints read again so that the
+                  port budgets take the tree's mean arrival, setup and hold repair with SS and FF
+                  loaded, two rounds
+``global_route``  global route at 75% of the tracks, one repair, the touched nets routed again
+``route``         detailed route, repair on extracted wires (each round routed and extracted
+                  again), checks
+``finish``        fillers of each threshold, final database, DEF and netlist
+GDS               the DEF streamed by KLayout with the platform's layer map and merged with the
+                  cells' layouts; the SRAMs have none and stay empty
+views             abstract LEF, and Liberty at SS, TT and FF, each in a session of its own, from the
+                  constraints without input drivers, on extracted wires
+================  ============================================================================
 
 Global routing and its repair
 -----------------------------
@@ -37,7 +37,7 @@ port buffers (7 ports)            no         yes        yes        yes        ye
 routes after global repair        all        all        touched    touched    touched
 global routing capacity           100%       100%       100%       75%        80%
 global route WNS (ps)             -29.1      -59.7      -12.4      -7.8       -15.2
-detailed route WNS, before repair not kept   -34.9      -46.1      -31.2      -25.3
+detailed route WNS, unrepaired    not kept   -34.9      -46.1      -31.2      -25.3
 after repair on routes (ps)       -6.4       -21.5      -19.8      -2.3       -10.3
 ================================  =========  =========  =========  =========  =========
 

@@ -46,7 +46,7 @@ synthesized cells      71,754        46,998
 registers              17,493        13,848
 WNS (ps)               -398.6        -157.3
 TNS (ps)               -789,839.7    -14,341.0
-hold, ideal clock (ps) +25.3         +13.2
+hold, ideal clock, ps  +25.3         +13.2
 global route overflow  0             0
 die above 100%         1.2%          0.5%
 =====================  ============  ============
