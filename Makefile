@@ -1,8 +1,9 @@
 include tools/tools.mk
 include flow/bank/bank.mk
--include flow/top/top.mk
+include flow/top/top.mk
+include ci.mk
 
 .DEFAULT_GOAL := all
 
 .PHONY: all
-all: bank
+all: bank top
