@@ -52,9 +52,10 @@ module pvb_bank_accum
   assign count = old_count[COUNT_W*stage_byte +: COUNT_W];
   assign full = &count;
 
-  always_comb begin
-    new_count = old_count;
-    new_count[COUNT_W*stage_byte +: COUNT_W] = count + COUNT_W'(1);
+  // One assignment per count byte. The indexed form becomes a part-select with a negative
+  // base once flattened, which Verilator 5.046 reads wrongly in the mutant runs.
+  for (genvar b = 0; b < 4; b++) begin : g_count
+    assign new_count[COUNT_W*b +: COUNT_W] = (stage_byte == 2'(b)) ? count + COUNT_W'(1) : old_count[COUNT_W*b +: COUNT_W];
   end
 
   assign count_write_data = {32{stage_acc}} & new_count;
