@@ -666,7 +666,10 @@ The voxel memories are never cleared by a reset.
        starts, every ``tready`` and every ``tvalid`` of the streams is low. Points taken
        in the two edges before are lost with the phase, and a pending ``ft`` or ``gout``
        beat is withdrawn without a handshake, the only case in which the unit drops
-       ``tvalid`` so. The registers keep their values.
+       ``tvalid`` so. At power-up, from an unknown state, the streams are quiet from the
+       fifth ``clk`` edge that samples ``rst_n`` low, because an output register behind a
+       clock gate gets its first edge only once the registered reset has opened the gate.
+       The registers keep their values.
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles
      - The registers return to the values in the table, the request of a pending command

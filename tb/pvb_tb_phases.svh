@@ -552,7 +552,8 @@
         hresetn = 1'b1;
       end
       begin
-        clk_cycles(4);
+        // streams are quiet from the fifth clk edge of a power-up reset
+        clk_cycles(5);
         armed = 1'b1;
       end
     join
