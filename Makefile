@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/bank/bank.mk
 include flow/top/top.mk
+include tools/equiv.mk
 include ci.mk
 
 .DEFAULT_GOAL := all

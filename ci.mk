@@ -1,7 +1,7 @@
 # the checks of every landing; `make ci` runs each and sums them up
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-CI_STEPS := ci-bench bench-lanes8 ci-function-bank ci-function-top ci-flow-bank ci-flow-top ci-early-bank ci-early-top \
+CI_STEPS := ci-bench bench-lanes8 ci-function-bank ci-function-top ci-flow-bank ci-flow-top equiv-bank equiv-top ci-early-bank ci-early-top \
   ci-floorplan-bank ci-floorplan-top
 
 .PHONY: ci $(CI_STEPS)
