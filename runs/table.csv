@@ -36,3 +36,4 @@ top-place-19,pvb,placement,-100.6,-598.2,22.2,0,not routed,213133,57042,8.8,pvb_
 top-place-20,pvb,placement,-61.3,-645.1,25.1,0,not routed,213168,57493,8.4,pvb_placed_closing.rst
 top-place-21,pvb,placement,-74.0,-1488.2,22.8,0,not routed,213184,57541,9.0,pvb_placed_closing.rst
 top-place-22,pvb,placement,7.7,0.0,21.4,0,not routed,213226,57711,9.4,pvb_placed_final_views.rst
+bank-signoff-1,pvb_bank,sign-off,5.8,0.0,7.9,34,0,15912,30520,14.7,pvb_bank_signoff.rst
