@@ -104,6 +104,12 @@
     for (int i = 0; i < 40; i++) scatter_points[i % 2].push_back(random_inside_point(register_config));
     run_scatter(3, 10, 10, -1, 1'b1);
     run_grid_out(20, 1'b1);
+
+    // weights and products after the reset
+    wide_grid_beats(voxel_total(register_config));
+    run_grid_in(10, 0, 1'b1);
+    for (int i = 0; i < 60; i++) devox_points.push_back(random_near_point(register_config));
+    run_devox(10, 20, 1'b1);
   endtask
 
   task automatic expect_config_kept(input string what);

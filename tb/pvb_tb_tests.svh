@@ -42,6 +42,23 @@
     end
   endfunction
 
+  // a 16-bit grid value, one in eight at or next to the ends of the range
+  function int wide_sum();
+    int ends[8];
+    ends = '{-32768, -32767, -32640, -1, 0, 1, 32385, 32767};
+    if ($urandom_range(7) == 0) return ends[$urandom_range(7)];
+    return int'($urandom_range(65535)) - 32768;
+  endfunction
+
+  function void wide_grid_beats(int total);
+    grid_in_beats.delete();
+    for (int n = 0; n < total; n++) begin
+      logic [255:0] data;
+      for (int k = 0; k < 16; k++) data[16 * k +: 16] = 16'(wide_sum());
+      grid_in_beats.push_back(data);
+    end
+  endfunction
+
   // workload: two full passes with an idle window between them
   task automatic test_workload();
     grid_config_t grid;
@@ -456,6 +473,49 @@
     end
     run_scatter(3, 0, 0, 1, 1'b1);
     run_grid_out(0, 1'b1);
+    average_sweep(2, 8);
+  endtask
+
+  // Counts from 1 to 255 spread over the banks, each count at most once in a run. Every grid is
+  // read back first with its scattered sums, then with wide sums written by GRID_IN over the same
+  // counts.
+  task automatic average_sweep(input int grids, input int rounds);
+    grid_config_t grid;
+    int counts[$];
+    grid = small_config(2, 2, 2, 'h1000);
+    configure(grid);
+    for (int c = 1; c < 255; c++) counts.push_back(c);
+    counts.shuffle();
+    counts.push_front(255);
+    for (int g = 0; g < grids; g++) begin
+      run_clear(1'b0);
+      clear_lists();
+      for (int n = 0; n < voxel_total(grid); n++) begin
+        int count;
+        int style;
+        point_t point;
+        count = counts.pop_front();
+        style = $urandom_range(3);
+        point = point_in_voxel(grid, n & 3, (n >> 2) & 3, n >> 4);
+        for (int i = 0; i < count; i++) begin
+          point = random_features(point);
+
+          // features near one end of the range take the sum near the end of its range
+          for (int k = 0; k < 16; k++) begin
+            if (style == 2) point.feature[k] = int'($urandom_range(24)) - 128;
+            if (style == 3) point.feature[k] = 127 - int'($urandom_range(24));
+          end
+          scatter_points[n % 2].push_back(point);
+        end
+      end
+      run_scatter(3, 0, 0, -1, 1'b1);
+      run_grid_out(0, 1'b0);
+      for (int r = 0; r < rounds; r++) begin
+        wide_grid_beats(voxel_total(grid));
+        run_grid_in(0, 0, 1'b0);
+        run_grid_out($urandom_range(20), 1'b0);
+      end
+    end
   endtask
 
   // single-port passes on each port, and tlast of the two ports on different cycles (R7)
@@ -622,7 +682,121 @@
         z = n >> (grid.lx + grid.ly);
         devox_points.push_back(devox_point_at(grid, 256 * x, 256 * y, 256 * z));
       end
+
+      // anywhere in and around the grid, with any fraction
+      for (int i = 0; i < 200; i++) devox_points.push_back(random_near_point(grid));
       run_devox(20, 30, 1'b1);
+    end
+    isolated_corners(4);
+  endtask
+
+  // A sum s for a corner of weight w. Most fall just below (s w < T) or on (s w >= T) a step
+  // T = (16 q + 8) 2^20 of the feature's rounding, nearest to a random s, so that the last bit of
+  // the lane shows in the feature; the rest are wide.
+  function int stepped_sum(longint weight);
+    int mode;
+    int sum;
+    longint step;
+    longint candidate;
+    mode = $urandom_range(9);
+    sum = wide_sum();
+    if (mode < 8) begin
+      step = (((longint'(sum) * weight) >>> 24) * 16 + 8) <<< 20;
+      candidate = longint'(floor_divide(step + weight - 1, weight));
+      if (mode < 5) candidate = candidate - 1;
+      if (candidate >= -32768 && candidate <= 32767) sum = int'(candidate);
+    end
+    return sum;
+  endfunction
+
+  // Only one voxel in each 2x2x2 block of the grid holds sums, the others zero, so that a point
+  // reads a single corner. Along each axis the active voxel is even below a threshold block and
+  // odd from it on, so no two active voxels share a cell, and the eight regions give the eight
+  // banks. Each active voxel is read by one point with its weight mostly small (256 to 8,192),
+  // where the products come within a few units of a rounding step, and then by random points.
+  task automatic isolated_corners(input int rounds);
+    grid_config_t grid;
+    int log2[3];
+    grid = small_config(5, 4, 4, 'h0010);
+    configure(grid);
+    log2[0] = grid.lx;
+    log2[1] = grid.ly;
+    log2[2] = grid.lz;
+    for (int round = 0; round < rounds; round++) begin
+      int threshold[3];
+      int blocks[3];
+      int total;
+      clear_lists();
+      total = voxel_total(grid);
+      for (int n = 0; n < total; n++) grid_in_beats.push_back('0);
+      for (int a = 0; a < 3; a++) begin
+        blocks[a] = 1 << (log2[a] - 1);
+        threshold[a] = blocks[a] / 2 - 1 + $urandom_range(2);
+      end
+
+      for (int block = 0; block < total / 8; block++) begin
+        int voxel[3];
+        int lower[3];
+        int fraction[3];
+        int factor[3];
+        int style;
+        int target;
+        int rotation;
+        longint weight;
+        logic [255:0] data;
+        voxel[0] = 2 * (block % blocks[0]);
+        voxel[1] = 2 * ((block / blocks[0]) % blocks[1]);
+        voxel[2] = 2 * (block / (blocks[0] * blocks[1]));
+        for (int a = 0; a < 3; a++) if (voxel[a] / 2 >= threshold[a]) voxel[a] = voxel[a] + 1;
+
+        // factors: small (weight 256 to 640), medium (to 8,192) or any
+        style = $urandom_range(9);
+        if (style < 6) begin
+          factor[0] = 1 + $urandom_range(15);
+          factor[1] = 1 + $urandom_range(15);
+          target = 256 + $urandom_range(384);
+        end else if (style < 9) begin
+          factor[0] = 1 + $urandom_range(31);
+          factor[1] = 1 + $urandom_range(31);
+          target = 1024 + $urandom_range(7168);
+        end else begin
+          factor[0] = 1 + $urandom_range(254);
+          factor[1] = 1 + $urandom_range(254);
+          target = 1 + $urandom_range(255 * 255 * 255);
+        end
+        factor[2] = target / (factor[0] * factor[1]);
+        if (factor[2] < 1) factor[2] = 1;
+        if (factor[2] > 255) factor[2] = 255;
+
+        // the voxel is the upper or the lower corner of the point's cell on each axis
+        rotation = $urandom_range(2);
+        weight = 1;
+        for (int a = 0; a < 3; a++) begin
+          bit upper;
+          int value;
+          value = factor[(a + rotation) % 3];
+          if (voxel[a] == 0) upper = 1'b0;
+          else if (voxel[a] == (1 << log2[a]) - 1) upper = 1'b1;
+          else upper = 1'($urandom_range(1));
+          if (upper) begin
+            lower[a] = voxel[a] - 1;
+            fraction[a] = value;
+          end else begin
+            lower[a] = voxel[a];
+            fraction[a] = 256 - value;
+          end
+          weight = weight * longint'(value);
+        end
+
+        for (int k = 0; k < 16; k++) data[16 * k +: 16] = 16'(stepped_sum(weight));
+        grid_in_beats[voxel[0] | (voxel[1] << grid.lx) | (voxel[2] << (grid.lx + grid.ly))] = data;
+        devox_points.push_back(devox_point_at(grid, 256 * lower[0] + fraction[0], 256 * lower[1] + fraction[1],
+                                              256 * lower[2] + fraction[2]));
+      end
+      devox_points.shuffle();
+      for (int i = 0; i < 256; i++) devox_points.push_back(random_near_point(grid));
+      run_grid_in(0, 0, 1'b0);
+      run_devox(0, 10, 1'b1);
     end
   endtask
 

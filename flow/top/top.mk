@@ -9,7 +9,8 @@ TOP_THREADS := 4
 OPENROAD ?= openroad
 
 .PHONY: top top-synth top-floorplan top-pdn top-scan-swap top-global-place top-scan-stitch top-place \
-  top-picture top-content-check
+  top-picture top-content-check top-cts top-cts-repair top-global-route top-route \
+  top-routed-picture
 
 # As for the partition, a stage runs again only when the content of one of its inputs changed.
 top-content-check:
@@ -72,6 +73,35 @@ doc/images/pvb_placed.png: $(TOP_BUILD)/picture.inputs
 	TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	  || (tail -30 $(TOP_LOGS)/picture.log; false)
 
+# clock tree, balanced against the partitions' own trees as their views give them
+TOP_CLOCK_REPORTS := flow/top/clock_reports.tcl
+$(eval $(call top_inputs,cts,$(TOP_BUILD)/5_3_placed.odb $(TOP_SETUP) $(TOP_CLOCK_REPORTS) flow/top/cts.tcl $(TOP_SDC) $(TOP_BANK_VIEWS)))
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/cts.inputs
+	$(call top_stage,cts)
+
+# repair after the tree, at the slow and the fast corner
+TOP_CORNERS := flow/top/corners.tcl
+$(eval $(call top_inputs,cts_repair,$(TOP_BUILD)/6_1_cts.odb $(TOP_CORNERS) $(TOP_CLOCK_REPORTS) flow/top/cts_repair.tcl $(TOP_SDC) $(BANK_BUILD)/views/pvb_bank_ff.lib))
+$(TOP_BUILD)/6_2_cts_repair.odb: $(TOP_BUILD)/cts_repair.inputs
+	$(call top_stage,cts_repair)
+
+# global route and its repair
+$(eval $(call top_inputs,global_route,$(TOP_BUILD)/6_2_cts_repair.odb $(TOP_CORNERS) $(TOP_CLOCK_REPORTS) flow/top/global_route.tcl $(TOP_SDC)))
+$(TOP_BUILD)/7_1_global_route.odb: $(TOP_BUILD)/global_route.inputs
+	$(call top_stage,global_route)
+
+# detailed route
+$(eval $(call top_inputs,route,$(TOP_BUILD)/7_1_global_route.odb $(TOP_CORNERS) $(TOP_CLOCK_REPORTS) flow/top/route.tcl $(TOP_SDC)))
+$(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/route.inputs
+	$(call top_stage,route)
+
+# picture of the routed top
+$(eval $(call top_inputs,routed_picture,$(TOP_BUILD)/7_2_route.odb $(BANK_BUILD)/views/pvb_bank.lef flow/top/routed_picture.tcl))
+doc/images/pvb_routed.png: $(TOP_BUILD)/routed_picture.inputs
+	@mkdir -p $(@D) $(TOP_LOGS)
+	TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -exit -no_splash flow/top/routed_picture.tcl \
+	  > $(TOP_LOGS)/routed_picture.log 2>&1 || (tail -30 $(TOP_LOGS)/routed_picture.log; false)
+
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
@@ -80,4 +110,9 @@ top-global-place: $(TOP_BUILD)/5_1_place.odb
 top-scan-stitch: $(TOP_BUILD)/5_2_stitch.odb
 top-place: $(TOP_BUILD)/5_3_placed.odb
 top-picture: doc/images/pvb_placed.png
+top-cts: $(TOP_BUILD)/6_1_cts.odb
+top-cts-repair: $(TOP_BUILD)/6_2_cts_repair.odb
+top-global-route: $(TOP_BUILD)/7_1_global_route.odb
+top-route: $(TOP_BUILD)/7_2_route.odb
+top-routed-picture: doc/images/pvb_routed.png
 top: top-place top-picture

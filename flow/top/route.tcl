@@ -1,0 +1,28 @@
+source flow/top/corners.tcl
+source flow/top/clock_reports.tcl
+load_stage 7_1_global_route
+file mkdir $build/reports
+
+# guides, then the wires
+global_route -congestion_report_file $build/reports/route_congestion.rpt
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+check_wiring
+
+# Repair on extracted wires, each round routed and extracted again. The hold margin stays just under
+# zero, as on the global routes, so that only real misses get buffers.
+extract_parasitics -for_timing
+repair_routed_timing -rounds 4 -more_rounds -setup_margin 5 -hold_margin -0.01
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+check_wiring
+
+# timing on extracted wires
+extract_parasitics -for_timing
+timing_report $build/reports/route_slack.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 > $build/reports/route_paths.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/reports/route_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/route_electrical.txt
+clock_report $build/reports/route_clock.txt
+cell_report $build/reports/route_cells.txt
+
+save_stage 7_2_route

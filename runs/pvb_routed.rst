@@ -1,0 +1,66 @@
+pvb: first detailed route
+=========================
+
+Runs ``top-route-6`` and ``top-route-7`` routed the global route of ``top-route-5`` in detail
+(``make top-route``) and timed it on extracted wires at SS and FF, with the routed partition's views.
+Both routes were clean: no router DRC violation, no wiring fault, no slew, capacitance or fanout
+violation. Detailed routing took about a minute on four threads. A clean run of ``make top-cts
+top-cts-repair top-global-route top-route`` from the placed database of ``top-place-22`` gave the
+figures of ``top-cts-4``, ``top-route-5`` and ``top-route-7`` again to the tenth of a picosecond, in
+under six minutes.
+
+``top-route-6`` routed without a repair and read -8.5 ps of hold at FF on 62 ends. The ten worst run
+from the grid stream's request registers into the crossbar::
+
+    Startpoint: u_grid_in.request_data[140]$_DFF_P_
+    Endpoint: u_xbar.gen_slice[3].gen_bank[1].voxel_q[6]$_DFF_P_
+                                 -8.5   slack (VIOLATED)
+
+``top-route-7`` adds one repair on the extracted wires, routed and extracted again, with a setup
+margin of 5 ps and a hold margin just under zero as on the global routes. It put in 90 hold buffers
+and kept its first round::
+
+    [INFO RCX-0910] Routed: setup slack 8.846, total 0.000, hold slack -8.540, pins at or over limits 14.
+    [INFO RCX-0911] Round 1 kept: setup slack 8.662, total 0.000, hold slack 2.637, pins at or over limits 0.
+
+==========================  ============  ============
+Figure (extracted)          route-6       route-7
+==========================  ============  ============
+setup WNS, SS               +8.8 ps       +8.7 ps
+setup TNS, SS               0             0
+hold WNS, SS                +15.9 ps      +15.9 ps
+hold WNS, FF                -8.5 ps       +2.6 ps
+hold TNS, FF                -214.4 ps     0
+hold buffers                5,495         5,585
+share of top cell area      4.48%         4.55%
+cells                       64,097        64,199
+SLVT share                  25.2%         25.2%
+design area (um2)           214,082       214,090
+router DRC violations       0             0
+==========================  ============  ============
+
+Clock on extracted wires (``top-route-7``)
+------------------------------------------
+
+==========================  =================  =================
+Sinks                       SS (ps)            FF (ps)
+==========================  =================  =================
+top flops (13,376)          370 - 486          255 - 345
+partition clock pins        201 - 244          139 - 177
+partition flops, with view  about 395 - 499    about 273 - 355
+root and group gates        174 - 388          125 - 280
+``hclk`` flops (442)        200 - 246          142 - 166
+==========================  =================  =================
+
+These are the extreme arrivals with derates. The partitions' flops add the partition's own tree
+from its views (194 to 255 ps at SS, 134 to 178 ps at FF). The midpoints of the top's flops spread
+56 ps at SS and those of the partition pins 12.5 ps. Every flop is reached within 500 ps, against the
+limit of 650 ps. From the earliest to the latest arrival with derates the block spans about 130 ps at
+SS and 100 ps at FF; the skew check of the specification (120 ps) was not run on this layout.
+
+Not checked here
+----------------
+
+Shift mode, antennas, fill and the sign-off command were not run. The margin of 6 ps for flat timing
+inside a partition stands after the tree but not on the routed ends that the last repair mended,
+which end at +2.6 ps at FF. The SLVT share and the hold buffer share are of the top's own cells.
