@@ -37,3 +37,14 @@ top-place-20,pvb,placement,-61.3,-645.1,25.1,0,not routed,213168,57493,8.4,pvb_p
 top-place-21,pvb,placement,-74.0,-1488.2,22.8,0,not routed,213184,57541,9.0,pvb_placed_closing.rst
 top-place-22,pvb,placement,7.7,0.0,21.4,0,not routed,213226,57711,9.4,pvb_placed_final_views.rst
 bank-signoff-1,pvb_bank,sign-off,5.8,0.0,7.9,34,0,15912,30520,14.7,pvb_bank_signoff.rst
+top-cts-1,pvb,clock tree,-64.1,-64.1,6.3,not run,not routed,not kept,64693,24.0,pvb_clock_tree.rst
+top-cts-2,pvb,clock tree,-305.3,not kept,-31.2,not run,not routed,not kept,not kept,not kept,pvb_clock_tree.rst
+top-cts-3,pvb,clock tree,-40.9,-66.1,6.2,not run,not routed,not kept,65951,22.8,pvb_clock_tree.rst
+top-cts-4,pvb,clock tree,-0.7,-0.7,6.2,not run,not routed,213819,64096,14.0,pvb_clock_tree.rst
+top-route-1,pvb,global route,-36.5,-73.2,0.9,0,not routed,not kept,83150,24.0,pvb_global_route.rst
+top-route-2,pvb,global route,13.5,0.0,6.9,0,not routed,214301,69575,13.5,pvb_global_route.rst
+top-route-3,pvb,global route,13.5,0.0,6.9,0,not routed,214300,69621,13.5,pvb_global_route.rst
+top-route-4,pvb,global route,6.9,0.0,6.9,0,not routed,214465,68740,23.5,pvb_global_route.rst
+top-route-5,pvb,global route,6.9,0.0,6.1,0,not routed,214082,64097,25.2,pvb_global_route.rst
+top-route-6,pvb,detailed route,8.8,0.0,-8.5,0,0,214082,64097,25.2,pvb_routed.rst
+top-route-7,pvb,detailed route,8.7,0.0,2.6,0,0,214090,64199,25.2,pvb_routed.rst
