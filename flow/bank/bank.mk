@@ -3,7 +3,7 @@ BANK_LOGS := $(BANK_BUILD)/logs
 BANK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pvb_bank.json"))["files"]))')
 BANK_SDC := constraints/pvb_bank.sdc
 BANK_MACRO_VIEWS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
-BANK_KIT := flow/bank/kit.tcl
+BANK_KIT := flow/bank/kit.tcl tools/layout_hooks.tcl
 OPENROAD ?= openroad
 
 .PHONY: bank bank-synth bank-floorplan bank-macros bank-pins bank-taps bank-grid bank-scan-swap \

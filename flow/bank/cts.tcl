@@ -24,7 +24,7 @@ puts "cts: $srams SRAM clock pins on [$clock_net getName]"
 
 # tree from the pin to the flops, leaf gates and SRAMs, skew bounded for the margin that the top needs
 set clock_buffers [lmap size {4 6f 8 12f 16f 24} { expr {"BUFx${size}_ASAP7_75t_SL"} }]
-clock_tree_synthesis -max_skew 40 -apply_ndr none -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
+bounded_clock_tree 40 -apply_ndr none -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
 
 # Trunk nets, which drive buffers and gates but no register, get twice the spacing. The width stays, since
 # M4 and M5 allow only 24 nm or 120 nm and up: a rule of twice the width is written as a taper of the least

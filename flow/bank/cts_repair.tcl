@@ -5,7 +5,7 @@ source flow/bank/reports.tcl
 read_db $build/cts.odb
 read_sdc constraints/pvb_bank.sdc
 wire_estimates
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 set_routing_layers -signal M2-M5 -clock M4-M5
 file mkdir $build/reports
 
@@ -68,7 +68,7 @@ set_false_path -setup -from [get_ports scan_en]
 
 # As at placement, period is priced well above area. A threshold swap costs no area, so the repair would
 # take SLVT for nearly every cell: it keeps the SLVT cells that placement chose and adds none.
-set_opt_config -area_per_period 10
+repair_area_per_period 10
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # setup at the slow corner and hold at both, with the SRAMs' 50 ps hold among the ends
@@ -84,7 +84,7 @@ check_placement -verbose
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -setup_margin 0 -few_cells
+repair_setup_few_cells 0
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement

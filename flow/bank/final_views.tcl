@@ -9,7 +9,7 @@ set timing_view 1
 set clock_tree_built 1
 read_sdc constraints/pvb_bank.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # one corner a session, or every view gets the slow clock-to-output
 set name pvb_bank_[string tolower $corner]

@@ -5,7 +5,7 @@ source flow/bank/reports.tcl
 read_db $build/cts_repair.odb
 read_sdc constraints/pvb_bank.sdc
 wire_estimates
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 # The global router sees a quarter less room than the tracks give, as the platform sets. With all of it, it
@@ -21,7 +21,7 @@ set_propagated_clock [all_clocks]
 
 # scan_en setup and the SLVT cells are held as after the tree (see cts_repair.tcl)
 set_false_path -setup -from [get_ports scan_en]
-set_opt_config -area_per_period 10
+repair_area_per_period 10
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # global route
@@ -36,7 +36,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -setup -setup_margin 0 -few_cells
+repair_setup_few_cells 0
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement

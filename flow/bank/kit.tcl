@@ -4,6 +4,7 @@ set corner [expr {[info exists ::env(BANK_CORNER)] ? $::env(BANK_CORNER) : "SS"}
 set thresholds [expr {[info exists ::env(BANK_VT)] ? $::env(BANK_VT) : "LVT RVT SLVT"}]
 
 set_thread_count 8
+source tools/layout_hooks.tcl
 
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -8,7 +8,7 @@ file mkdir $build/reports
 
 # The standard cells fill about a third of the room between the macros, so period is priced well above
 # area. Threshold swaps stay free: the SLVT share is counted below against its limit of 28%.
-set_opt_config -area_per_period 10
+repair_area_per_period 10
 
 # slew, load and fan-out, then setup, on estimated wires; hold waits for the clock tree
 estimate_parasitics -placement

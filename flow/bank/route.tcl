@@ -5,7 +5,7 @@ source flow/bank/reports.tcl
 read_db $build/global_route.odb
 read_sdc constraints/pvb_bank.sdc
 wire_estimates
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 # The global router sees a quarter less room than the tracks give, as the platform sets. With all of it, it
@@ -21,7 +21,7 @@ set_propagated_clock [all_clocks]
 
 # scan_en setup and the SLVT cells are held as after the tree (see cts_repair.tcl)
 set_false_path -setup -from [get_ports scan_en]
-set_opt_config -area_per_period 10
+repair_area_per_period 10
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # guides, then the wires
@@ -32,14 +32,14 @@ check_wiring
 # Repair on extracted wires, each round routed and extracted again. SLVT is free here: the rounds change
 # few cells, and the share is counted below. The 5 ps of setup margin is kept because sign-off extracts
 # afresh and read the accumulate loop some 3 ps apart from this extraction.
-extract_parasitics -for_timing
+extract_for_timing
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_routed_timing -rounds 6 -more_rounds -all_gains -setup_margin 5 -hold_margin 5
+repair_routes 6 5 5 1
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 check_wiring
 
 # timing on extracted wires
-extract_parasitics -for_timing
+extract_for_timing
 timing_report $build/reports/route_slack.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/route_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/route_hold.txt

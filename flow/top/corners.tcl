@@ -3,6 +3,7 @@ set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/pvb
 set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "build/pvb_bank/views"}]
 set thresholds {LVT RVT SLVT}
 set_thread_count 4
+source tools/layout_hooks.tcl
 
 # Once the tree stands, setup and hold are mended together at the slow and the fast corner, each
 # with the partition's own view of that corner.
@@ -32,7 +33,7 @@ proc load_stage {name} {
   read_sdc constraints/pvb_func.sdc
   set_propagated_clock [all_clocks]
   source $::platform/setRC.tcl
-  set_extraction_rules_file $::platform/rcx_patterns.rules
+  use_extraction_rules $::platform/rcx_patterns.rules
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 

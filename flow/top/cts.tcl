@@ -32,7 +32,7 @@ puts "cts: $partition_pins partition clock pins"
 # The limit of 120 ps across the block holds the partition's own 40 ps, so the top's tree is held to
 # 60 ps, routing included.
 set clock_buffers [lmap size {4 6f 8 12f 16f 24} { expr {"BUFx${size}_ASAP7_75t_SL"} }]
-clock_tree_synthesis -max_skew 60 -apply_ndr none -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
+bounded_clock_tree 60 -apply_ndr none -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
 
 # The trunk, the nets of the tree ahead of the clock gates that drive no flop, gets twice the spacing
 # on M6 and M7. The width stays, since M6 and M7 allow only 32 nm or 160 nm and up, and a rule of twice

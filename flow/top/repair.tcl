@@ -13,7 +13,7 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $scan_en
 # slew, load and fanout
 # Long nets are cut every 80 um: the port nets and the band's broadcast otherwise keep single
 # stages of over 130 ps, and 80 um gave the best worst slack of 50, 80 and 150 um.
-repair_design -case_ports -max_wire_length 80
+repair_design_with_case_ports -max_wire_length 80
 detailed_placement
 
 # setup on estimated wires, with ideal clocks
@@ -21,7 +21,7 @@ detailed_placement
 # pass stops early where it takes the target to be out of reach, timing the enables of clock gates
 # for the tree to come, and the second closes from its result what the first left.
 estimate_parasitics -placement
-set_opt_config -close_reachable 1
+repair_reachable_ends
 repair_timing -setup -setup_margin 0
 detailed_placement
 estimate_parasitics -placement

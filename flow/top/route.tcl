@@ -10,13 +10,13 @@ check_wiring
 
 # Repair on extracted wires, each round routed and extracted again. The hold margin stays just under
 # zero, as on the global routes, so that only real misses get buffers.
-extract_parasitics -for_timing
-repair_routed_timing -rounds 4 -more_rounds -setup_margin 5 -hold_margin -0.01
+extract_for_timing
+repair_routes 4 5 -0.01 0
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 check_wiring
 
 # timing on extracted wires
-extract_parasitics -for_timing
+extract_for_timing
 timing_report $build/reports/route_slack.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
   -digits 1 > $build/reports/route_paths.txt

@@ -3,6 +3,7 @@ set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/pvb
 set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "build/pvb_bank/views"}]
 set thresholds {LVT RVT SLVT}
 set_thread_count 4
+source tools/layout_hooks.tcl
 
 # slow corner
 foreach vt $thresholds {

@@ -3,7 +3,7 @@ TOP_LOGS := $(TOP_BUILD)/logs
 TOP_RTL := $(if $(wildcard designs/pvb.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pvb.json"))["files"]))'),rtl/pvb_pkg.sv $(filter-out rtl/pvb_pkg.sv,$(wildcard rtl/*.sv)))
 TOP_SDC := constraints/pvb_func.sdc constraints/pvb_shift.sdc constraints/pvb_common.sdc
 TOP_SYNTH_SDC := constraints/pvb_synth.sdc
-TOP_SETUP := flow/top/setup.tcl
+TOP_SETUP := flow/top/setup.tcl tools/layout_hooks.tcl
 TOP_BANK_VIEWS := $(BANK_BUILD)/views/pvb_bank.lef $(BANK_BUILD)/views/pvb_bank_ss.lib
 TOP_THREADS := 4
 OPENROAD ?= openroad
@@ -80,7 +80,7 @@ $(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/cts.inputs
 	$(call top_stage,cts)
 
 # repair after the tree, at the slow and the fast corner
-TOP_CORNERS := flow/top/corners.tcl
+TOP_CORNERS := flow/top/corners.tcl tools/layout_hooks.tcl
 $(eval $(call top_inputs,cts_repair,$(TOP_BUILD)/6_1_cts.odb $(TOP_CORNERS) $(TOP_CLOCK_REPORTS) flow/top/cts_repair.tcl $(TOP_SDC) $(BANK_BUILD)/views/pvb_bank_ff.lib))
 $(TOP_BUILD)/6_2_cts_repair.odb: $(TOP_BUILD)/cts_repair.inputs
 	$(call top_stage,cts_repair)
