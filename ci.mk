@@ -1,7 +1,7 @@
 # the checks of every landing; `make ci` runs each and sums them up
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-CI_STEPS := ci-bench bench-lanes8 ci-function-bank ci-function-top ci-flow-bank ci-flow-top ci-scan-bank ci-scan-top equiv-bank equiv-top ci-early-bank ci-early-top \
+CI_STEPS := ci-bench bench-lanes8 ci-function-bank ci-function-top ci-flow-bank ci-flow-top ci-scan-bank ci-scan-top equiv-bank ci-equiv-top ci-early-bank ci-early-top \
   ci-floorplan-bank ci-floorplan-top
 
 .PHONY: ci $(CI_STEPS)
@@ -38,7 +38,7 @@ ci-flow-bank:
 	$(MAKE) bank
 
 ci-flow-top:
-	$(MAKE) top
+	$(MAKE) top top-route
 
 # constraints and taps on each level's placed layout
 ci-early-bank:
@@ -64,10 +64,15 @@ bench-lanes8:
 	grep -q 'localparam int LANES = 8;' build/lanes8/rtl/pvb_pkg.sv
 	RTL_FILES="build/lanes8/rtl/pvb_pkg.sv $$(ls build/lanes8/rtl/*.sv | grep -v pvb_pkg.sv | tr '\n' ' ')" tb/run.sh lanes8
 
+# equivalence of the top's routed netlist
+.PHONY: ci-equiv-top
+ci-equiv-top:
+	$(MAKE) equiv-top EQUIV_TOP_DB=build/pvb/7_2_route.odb
+
 # scan shift through every chain of each level
 .PHONY: ci-scan-bank ci-scan-top
 ci-scan-bank:
 	tb/scan/run.sh bank
 
 ci-scan-top:
-	PNR=$(PNR) tb/scan/run.sh top
+	PNR=$(PNR) TOP_DB=build/pvb/7_2_route.odb tb/scan/run.sh top
