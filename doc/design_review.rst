@@ -88,7 +88,9 @@ covers the case yet.
        other flop while fed at the balanced latency, 240 ps of skew against 120.
      - The enable flops sit beside their gates but are clocked from the balanced branch.
        The enable keeps about 470 ps to the gate's next edge.
-     - open until the top's clock tree and its per-instance clock report are built
+     - top route ``top-route-7``: the root gates get their clock 280 to 320 ps before their
+       enable flops and every clock-gating check is met on extracted wires in the flow's
+       timing; the per-instance clock report and flat timing are open
    * - R9
      - high
      - 518 grid pins over the 12 um north middle channel, which gives about 437 tracks on
