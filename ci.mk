@@ -2,7 +2,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_STEPS := ci-bench bench-lanes8 ci-function-bank ci-function-top ci-flow-bank ci-flow-top ci-scan-bank ci-scan-top equiv-bank ci-equiv-top ci-early-bank ci-early-top \
-  ci-floorplan-bank ci-floorplan-top
+  ci-floorplan-bank ci-floorplan-top ci-slvt
 
 .PHONY: ci $(CI_STEPS)
 
@@ -76,3 +76,8 @@ ci-scan-bank:
 
 ci-scan-top:
 	PNR=$(PNR) TOP_DB=build/pvb/7_2_route.odb tb/scan/run.sh top
+
+# SLVT share of each level's last layout
+.PHONY: ci-slvt
+ci-slvt:
+	python3 flow/check_slvt.py build/pvb_bank/final.def build/pvb/7_2_route.def
