@@ -135,7 +135,7 @@ Levels and instances
        macro area
    * - ``pvb``
      - the top
-     - 47,300 synthesized, about 57,500 placed
+     - 47,300 synthesized, 64,200 routed
      - cells up to 66,000, static IR drop 2.0%, signals up to M7, supply up to M9, port
        budgets, throughput and latency goals
 
@@ -491,8 +491,18 @@ and double spacing.
    * - total, against the limit of 650
      - 520
 
+As built, the top's tree comes from the tree builder balancing the top's flops on the
+partitions' clock paths from their timing views, not from hand-placed trunk buffers, and
+the spacing rule covers the trunk nets ahead of the gates. At SS the partition's own tree
+takes 194 to 255 ps, the top's flops are reached at 370 to 486 ps and the partition flops
+at about 395 to 499 ps from the pin, and the root gates get their clock 280 to 320 ps
+before their enable flops. These figures come from the flow's reports and are estimates
+until the per-instance clock report is made from flat timing. M4 to M7 allow widths of
+32 nm, or of 160 nm and up, so a double-width rule cannot be drawn there; the trunks keep
+double spacing at minimum width.
+
 Skew is limited to 120 ps across the block and 60 ps within a partition. The partition is
-closed to 40 ps to leave margin for the top. ``hclk`` drives only the AHB-Lite block and
+closed to 40 ps to leave margin for the top; it reached 25.6 ps. ``hclk`` drives only the AHB-Lite block and
 the handshakes, near the south pins. Between passes every root gate is closed, so idle
 power is that of the ungated top logic and the clock trunk.
 
