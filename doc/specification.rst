@@ -497,9 +497,9 @@ the spacing rule covers the trunk nets ahead of the gates. At SS the partition's
 takes 194 to 255 ps, the top's flops are reached at 370 to 486 ps and the partition flops
 at about 395 to 499 ps from the pin, and the root gates get their clock 280 to 320 ps
 before their enable flops. These figures come from the flow's reports and are estimates
-until the per-instance clock report is made from flat timing. M4 to M7 allow widths of
-32 nm, or of 160 nm and up, so a double-width rule cannot be drawn there; the trunks keep
-double spacing at minimum width.
+until the per-instance clock report is made from flat timing. The kit allows no width
+between 24 and 120 nm on M4 and M5, nor between 32 and 160 nm on M6 and M7, so a
+double-width rule cannot be drawn; the trunks keep double spacing at minimum width.
 
 Skew is limited to 120 ps across the block and 60 ps within a partition. The partition is
 closed to 40 ps to leave margin for the top; it reached 25.6 ps. ``hclk`` drives only the AHB-Lite block and
