@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 
 .PHONY: top top-synth top-floorplan top-pdn top-scan-swap top-global-place top-scan-stitch top-place \
   top-picture top-content-check top-cts top-cts-repair top-global-route top-route \
-  top-routed-picture
+  top-routed-picture top-finish top-gds
 
 # As for the partition, a stage runs again only when the content of one of its inputs changed.
 top-content-check:
@@ -95,6 +95,41 @@ $(eval $(call top_inputs,route,$(TOP_BUILD)/7_1_global_route.odb $(TOP_CORNERS) 
 $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/route.inputs
 	$(call top_stage,route)
 
+# fillers, then the final database, DEF and netlist
+$(eval $(call top_inputs,finish,$(TOP_BUILD)/7_2_route.odb $(TOP_SETUP) flow/top/finish.tcl))
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/finish.inputs
+	$(call top_stage,finish)
+
+# GDS: the final DEF streamed with the platform's layer map and merged with the cells' layouts and the
+# partition's own GDS. The technology file's LEF paths count from the DEF's folder. The SRAMs have no
+# layout and stay empty cells.
+TOP_LEFS := $(BANK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(BANK_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(BANK_BUILD)/views/pvb_bank.lef
+$(TOP_BUILD)/klayout.lyt: $(BANK_PLATFORM)/KLayout/asap7.lyt $(TOP_LEFS)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+
+# The merge adds a stream's cells to those of the same name already read, so the partition's copy of
+# the kit's cells would draw every shape twice, and its vias would join the top's vias of the same
+# name. Its GDS goes into the merge with the kit's cells emptied and its vias renamed.
+$(TOP_BUILD)/pvb_bank_merge.gds: $(BANK_BUILD)/final.gds
+	$(PYTHON_EXE) -c 'import sys, pya; \
+	  layout = pya.Layout(); layout.read(sys.argv[1]); top = layout.cell("pvb_bank").cell_index(); \
+	  vias = [cell.cell_index() for cell in layout.each_cell() if cell.name.upper().startswith("VIA")]; \
+	  [layout.rename_cell(index, "pvb_bank_" + layout.cell_name(index)) for index in vias]; \
+	  [cell.clear() for cell in layout.each_cell() if cell.cell_index() not in vias + [top]]; \
+	  layout.write(sys.argv[2])' $< $@
+
+TOP_CELL_GDS := $(foreach flavor,L R SL,$(BANK_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+$(eval $(call top_inputs,gds,$(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(TOP_BUILD)/pvb_bank_merge.gds))
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
+	@mkdir -p $(TOP_LOGS)
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=pvb -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(TOP_BUILD)/pvb_bank_merge.gds $(TOP_CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(TOP_LOGS)/gds.log 2>&1 || (tail -30 $(TOP_LOGS)/gds.log; false)
+
 # picture of the routed top
 $(eval $(call top_inputs,routed_picture,$(TOP_BUILD)/7_2_route.odb $(BANK_BUILD)/views/pvb_bank.lef flow/top/routed_picture.tcl))
 doc/images/pvb_routed.png: $(TOP_BUILD)/routed_picture.inputs
@@ -115,4 +150,6 @@ top-cts-repair: $(TOP_BUILD)/6_2_cts_repair.odb
 top-global-route: $(TOP_BUILD)/7_1_global_route.odb
 top-route: $(TOP_BUILD)/7_2_route.odb
 top-routed-picture: doc/images/pvb_routed.png
+top-finish: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
 top: top-place top-picture
