@@ -24,6 +24,7 @@ ci-floorplan-bank   4         floorplan check of the partition
 ci-floorplan-top    7         floorplan check of the top
 ==================  ========  ======================================================
 
-The limit that the project sets itself is 150 minutes. The top is taken only to placement in
-these checks; its clock tree and routing (``make top-route``, about five minutes more) are not
-in them yet.
+A second run, at commit e212ac1, took the top through its clock tree and detailed routing
+(``ci-flow-top`` 566 s) and proved and shift-tested the routed top; it passed all 14 steps in
+37 minutes 14 seconds. The SLVT check added after it reads two DEF files in under a second and
+was run on the same layouts by hand. The limit that the project sets itself is 150 minutes.
