@@ -510,9 +510,14 @@ Power grid
 ----------
 
 Partitions use M1 and M2 follow-pins and M5 straps, with their supply pins on M5. The
-straps cross the SRAMs' M4 pins. The top uses M1 and M2 follow-pins in the band, M5 and M6
-straps there, and an M8 and M9 mesh over the whole die that drops through M7 and M6 onto
-the partitions' M5 supply pins. Supply enters at feed points on M9 on a 50 um bump array.
+straps cross the SRAMs' M4 pins. The top uses M1 and M2 follow-pins in the band, M5, M6 and
+M7 straps there, and an M8 and M9 mesh over the whole die. Over each partition, M6 and M7
+straps at a 10.8 um pitch carry the mesh down to the partition's M5 supply pins. Each layer
+meets the next through a strap of its own: a via stack from M5 straight to M8 leaves M6 pads
+taller than the kit's 640 nm and M7 pads that do not enclose their cuts. The channels and
+side margins beside the partitions hold no M5, M6 or M7 strap, which keeps their tracks for
+the clock trunk and the buses. Supply enters at feed points on M9 on a 50 um bump array, each
+rail's bumps 50 um apart and the two rails 25 um apart.
 
 The drops of the two levels add, so the 3% static limit is shared out as 1.0% inside a
 partition and 2.0% at the top. SRAM power is taken as 1.8 mW for each 256x128 macro and

@@ -64,3 +64,21 @@ Not checked here
 Shift mode, antennas, fill and the sign-off command were not run. The margin of 6 ps for flat timing
 inside a partition stands after the tree but not on the routed ends that the last repair mended,
 which end at +2.6 ps at FF. The SLVT share and the hold buffer share are of the top's own cells.
+
+Grid without via stacks (``top-route-8``)
+-----------------------------------------
+
+A DRC run of the sign-off command on the GDS of ``top-route-7`` stopped after 12 of its 564
+windows, and had found M6.W.2 (M6 taller than 640 nm) and V7.M7.EN.1 (V7 not enclosed by M7)
+in every window with a supply strap. Both came from the via stacks that joined the band's M5
+straps and the partitions' M5 pins straight to the 1.6 um M8 mesh: the stack's M6 pad took the
+full 1.536 um height of the M8 strap, and its M7 pad was as narrow as the cut. The markers of
+GCUT.AUX.1, M4.W.5, M5.W.5 and M2.A.1 in those windows lay outside the window itself, on shapes
+that the window's margin cut off from their neighbours, and are not counted by the command.
+
+The grid now joins each pair of layers through straps of their own: M7 straps of 0.288 um at a
+10.8 um pitch in the band, and M6 and M7 straps of 0.288 um at a 10.8 um pitch over each
+partition, with V6 arrays at a 78 nm cut pitch. ``make top-gds`` rebuilt the top from the grid
+to the GDS in 8 minutes on eight threads. The routed top read setup +6.1 ps at SS and hold +1.0 ps
+at FF on extracted wires, with no router marker, 64,896 cells, SLVT 13.0% and hold buffers 4.78% of
+the top's cell area.

@@ -48,3 +48,4 @@ top-route-4,pvb,global route,6.9,0.0,6.9,0,not routed,214465,68740,23.5,pvb_glob
 top-route-5,pvb,global route,6.9,0.0,6.1,0,not routed,214082,64097,25.2,pvb_global_route.rst
 top-route-6,pvb,detailed route,8.8,0.0,-8.5,0,0,214082,64097,25.2,pvb_routed.rst
 top-route-7,pvb,detailed route,8.7,0.0,2.6,0,0,214090,64199,25.2,pvb_routed.rst
+top-route-8,pvb,detailed route,6.1,0.0,1.0,0,0,213904,64896,13.0,pvb_routed.rst
