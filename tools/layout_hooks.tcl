@@ -32,12 +32,15 @@ proc extract_for_timing {args} {
 }
 
 # timing repair on routed wires, each round routed and extracted again
-proc repair_routes {rounds setup_margin hold_margin all_gains} {
+proc repair_routes {rounds setup_margin hold_margin all_gains {slew_margin 0}} {
   set options [list -rounds $rounds -more_rounds]
   if {$all_gains} {
     lappend options -all_gains
   }
   lappend options -setup_margin $setup_margin -hold_margin $hold_margin
+  if {$slew_margin > 0} {
+    lappend options -design_args [list -slew_margin $slew_margin]
+  }
   repair_routed_timing {*}$options
 }
 
