@@ -98,7 +98,15 @@ module pvb_feat_out #(
 
   always_ff @(posedge output_clk) begin
     ft_tdata <= empty ? beat_data : head_data;
-    ft_tlast <= head_last;
+  end
+
+  // tlast is on the free clock with a reset, since the output gate stays closed through a reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ft_tlast <= 1'b0;
+    end else if (devox & load & (!empty | arrive)) begin
+      ft_tlast <= head_last;
+    end
   end
 
   // averages to the gout stream

@@ -181,7 +181,15 @@ module pvb_grid_out
 
   always_ff @(posedge output_clk) begin
     gout_tdata <= empty ? link_data : head_data;
-    gout_tlast <= empty ? link_last : head_last;
+  end
+
+  // tlast is on the free clock with a reset, since the output gate stays closed through a reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gout_tlast <= 1'b0;
+    end else if (load & (!empty | link_valid)) begin
+      gout_tlast <= empty ? link_last : head_last;
+    end
   end
 
   // queue state after a cycle in which the output register loads and after one in which it holds
