@@ -82,3 +82,20 @@ partition, with V6 arrays at a 78 nm cut pitch. ``make top-gds`` rebuilt the top
 to the GDS in 8 minutes on eight threads. The routed top read setup +6.1 ps at SS and hold +1.0 ps
 at FF on extracted wires, with no router marker, 64,896 cells, SLVT 13.0% and hold buffers 4.78% of
 the top's cell area.
+
+Routed top for sign-off (``top-route-11``)
+------------------------------------------
+
+The changes that ``top-signoff-1`` and the two trial runs called for (``pvb_top_signoff.rst``,
+``pvb_ir_grid.rst``): ``ft_tlast`` and ``gout_tlast`` on the free clock; the grid over the
+partitions at 5.4 um with a VDD strap over their middle row, M7 of 0.544 um there and M8 at
+5.4 um; the top's tree bounded to 40 ps; after the tree a hold margin of 10 ps, and a slew repair
+25% inside the limits with scan_en's case analysis lifted and its tree cut every 80 um; a 25% slew
+margin in the repair between routed rounds; the port buffers kept from setup repair.
+
+``make top-gds`` rebuilt the top from synthesis in 9 minutes on eight threads. Global routing
+ended with 11 tracks of overflow, which detailed routing cleared: no router marker. On extracted
+wires the flow read setup +12.4 ps at SS and hold +2.0 ps at FF, no slew, capacitance or fanout
+violation, 66,398 cells, SLVT 18.9%, hold buffers 4.47% of the top's cell area. The flops of the
+top are reached at 369 to 478 ps at SS (derated extremes), the partitions' clock pins at 197 to
+235 ps.

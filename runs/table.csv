@@ -49,3 +49,6 @@ top-route-5,pvb,global route,6.9,0.0,6.1,0,not routed,214082,64097,25.2,pvb_glob
 top-route-6,pvb,detailed route,8.8,0.0,-8.5,0,0,214082,64097,25.2,pvb_routed.rst
 top-route-7,pvb,detailed route,8.7,0.0,2.6,0,0,214090,64199,25.2,pvb_routed.rst
 top-route-8,pvb,detailed route,6.1,0.0,1.0,0,0,213904,64896,13.0,pvb_routed.rst
+top-route-9,pvb,detailed route,6.5,0.0,3.0,0,0,not kept,65636,20.5,pvb_top_signoff.rst
+top-route-10,pvb,detailed route,3.5,0.0,4.2,0,0,not kept,64235,23.3,pvb_top_signoff.rst
+top-route-11,pvb,detailed route,12.4,0.0,2.0,0,0,214142,66398,18.9,pvb_routed.rst

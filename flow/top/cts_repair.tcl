@@ -6,9 +6,17 @@ estimate_parasitics -placement
 timing_report $build/reports/cts_repair_before.txt
 
 # setup at the slow corner and hold at both
-# The hold margin covers what flat timing finds inside a partition beyond its own view.
-set hold_margin 6
-repair_design
+# The hold margin covers what flat timing finds inside a partition beyond its own view, and the
+# port paths, which sign-off read up to 8 ps below this stage's figure once routed (top-route-8).
+set hold_margin 10
+
+# scan_en is constant in both modes of the constraints, so the repairs pass its tree by unless its
+# case analysis is lifted, while sign-off checks the slew at every scan enable pin. Placement's wire
+# estimate read under the limit a 200 um net that read 585 ps once routed (top-route-9), so the
+# tree's nets are also cut every 80 um, as the other long nets were at placement.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25 -max_wire_length 80
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement

@@ -6,6 +6,14 @@ estimate_parasitics -placement
 # scan_en is held constant in both modes, so the port buffering passes it by: it gets its own
 # buffer, and repair builds the tree to the scan flops and clock gates below it.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# Setup repair on the routes once took the buffer off ahb_hready (top-route-10), and sign-off wants
+# one at every port, so the port buffers keep their place and size from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 set scan_enable [get_ports scan_en]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $scan_enable] \
   -buffer_name scan_en_port -net_name scan_en_tree

@@ -9,9 +9,10 @@ detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 check_wiring
 
 # Repair on extracted wires, each round routed and extracted again. The hold margin stays just under
-# zero, as on the global routes, so that only real misses get buffers.
+# zero, as on the global routes, so that only real misses get buffers. Slew is kept 25% inside the
+# limits: sign-off's extraction read slews up to 23% above this one's on the same wires (top-route-9).
 extract_for_timing
-repair_routes 4 5 -0.01 0
+repair_routes 4 5 -0.01 0 25
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 check_wiring
 

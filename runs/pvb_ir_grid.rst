@@ -1,0 +1,38 @@
+The top's grid over the partitions (IR drop)
+============================================
+
+The sign-off command's IR analysis of ``top-signoff-1`` read 9.13% of drop on VDD (the top's
+limit is 2.0%), with feed points on a 50 um bump array (``signoff/pvb_bumps.toml``) and each
+partition loaded with the 46.8 mW of its own run. The standard cells of the top saw under 1%;
+the worst nodes were the eight partitions.
+
+The analysis draws each partition's current where its supply pins meet the middle of the
+partition: in ``u_bank0`` the 396 V5 cuts onto its M5 pins carried the whole 66.9 mA, 1.49 mA at
+most on the middle row against 0.17 mA on average. From there the current has to cross M5 pins of
+0.12 um (3.9 ohm/um) to the nearest M6 strap, then M6 and M7 straps of 0.288 um to the mesh.
+
+Each variant below rebuilt only the grid on the layout of ``top-signoff-1`` and ran the same
+analysis (the command's own script for VDD, copied outside the project and pointed at the
+changed layout). These are exploration figures, not sign-off:
+
+==========================================================================  ==========
+grid over the partitions (M6 and M7 straps), and the mesh                   VDD drop
+==========================================================================  ==========
+M6 and M7 0.288 um at 10.8 um, no strap over the middle (``top-route-8``)   9.13%
+M6 as before, one VDD strap over the middle row                             5.04%
+M6 0.544 um at 10.8 um over the middle                                      5.30%
+M6 0.288 um at 5.4 um over the middle                                       4.87%
+M6 0.288 um at 5.4 um over the middle, M7 0.544 um at 5.4 um                3.00%
+as above, and M8 at 5.4 um                                                  2.58%
+as above, and M9 at 5.0 um                                                  2.58%
+as above with M8 at 5.4 um, M6 at 2.7 um                                    2.50%
+as above with M8 at 5.4 um, denser V5 cut pitch (no more cuts fit)          2.58%
+==========================================================================  ==========
+
+The flow now draws M6 at 5.4 um with a VDD strap over the middle row, M7 of 0.544 um at 5.4 um
+over each partition, and M8 at 5.4 um (``flow/top/pdn.tcl``). Over the partitions this takes
+about 12% of the M6 tracks and 22% of the M7 tracks from the top's routing. The rest of the
+drop sits in the two V5 cuts where each partition pin meets the middle strap, which a wider M6
+strap does not add to, since the via arrays there stay one cut wide on the 0.12 um pins. Under
+this analysis the top stays above its 2.0%; with the current spread along the pins, as the
+partition's cells draw it, the drop would be far smaller, but no run here measures that.
