@@ -11,9 +11,10 @@ partition: in ``u_bank0`` the 396 V5 cuts onto its M5 pins carried the whole 66.
 most on the middle row against 0.17 mA on average. From there the current has to cross M5 pins of
 0.12 um (3.9 ohm/um) to the nearest M6 strap, then M6 and M7 straps of 0.288 um to the mesh.
 
-Each variant below rebuilt only the grid on the layout of ``top-signoff-1`` and ran the same
-analysis (the command's own script for VDD, copied outside the project and pointed at the
-changed layout). These are exploration figures, not sign-off:
+Each variant below rebuilt only the grid on the layout of ``top-signoff-1`` and ran OpenROAD's
+static analysis of VDD on it, outside the project, with the sign-off run's feed points, instance
+powers and layer resistances. These are exploration figures, not sign-off, and they are not the
+project's check:
 
 ==========================================================================  ==========
 grid over the partitions (M6 and M7 straps), and the mesh                   VDD drop
