@@ -2,7 +2,11 @@ include tools/tools.mk
 include flow/bank/bank.mk
 include flow/top/top.mk
 include tools/equiv.mk
+include tools/netlist_poppy.mk
+include flow/flat/flat.mk
+include flow/power/power.mk
 include ci.mk
+include signoff.mk
 
 .DEFAULT_GOAL := all
 

@@ -26,12 +26,12 @@ ci:
 ci-bench:
 	tb/run.sh ci
 
-# design rules, testbench and mutants at each level
+# design rules, testbench, mutants and coverage (from RTL freeze on) at each level
 ci-function-bank:
-	$(SIGNOFF) run signoff/pvb_bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_bank_function
+	$(SIGNOFF) run signoff/pvb_bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bank_function
 
 ci-function-top:
-	$(SIGNOFF) run signoff/pvb.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci_top_function
+	$(SIGNOFF) run signoff/pvb.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
 
 # the flow at full size, as far as each level goes
 ci-flow-bank:
