@@ -15,6 +15,12 @@ is replaced by the measured figure as the design is synthesized and laid out, an
 then it is marked as an estimate. Figures that rest on the SRAM views are estimates in any
 case, because the views are typical-only.
 
+The RTL is frozen at commit ``f1de2ae``, the last change that the sign-off and gate-level runs
+called for (``ft_tlast`` and ``gout_tlast`` moved to the free clock with a reset, after the
+four-state run of the routed netlists found them unknown after reset). From then on an RTL
+change needs a reason from a report, a review finding or a failing test, and line and branch
+coverage runs in the landing checks.
+
 Clocks, resets and modes
 ------------------------
 
