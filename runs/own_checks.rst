@@ -1,0 +1,77 @@
+The project's own checks on the final layouts
+=============================================
+
+Each check below measures a target that the sign-off command does not. All ran on the final
+layouts of ``bank-route-9`` (the partition) and ``top-route-11`` (the top), with the parasitics,
+constraints and report that the sign-off runs ``bank-signoff-2`` and ``top-signoff-2`` wrote.
+
+``flat-timing-1``: flat timing (``make flat-timing``)
+-----------------------------------------------------
+
+Both final netlists linked, each partition instance's parasitics read under its path and the
+top's under the top, each session reading the constraints that the top's sign-off run resolved
+for its mode and corner, with the partition's SRAM derates added; 6 sessions of 30 to 45 s on
+four threads. Worst slack in ps (flat, and the partition alone in its own sign-off):
+
+=====  ======  =========  =========  ========  ========  =========  ======
+mode   corner  check      partition  alone     top       boundary   port
+=====  ======  =========  =========  ========  ========  =========  ======
+func   SS      setup      5.6        5.8       21.4      35.1       19.0
+func   SS      hold       20.7       20.7      15.8      52.3       13.8
+func   TT      setup      90.9       91.1      171.9     221.9      103.7
+func   TT      hold       13.1       13.1      2.0       33.5       5.7
+func   FF      setup      134.4      134.5     256.2     312.8      145.7
+func   FF      hold       7.9        7.9       -7.5      22.5       -3.3
+=====  ======  =========  =========  ========  ========  =========  ======
+
+Shift mode reads the same hold figures and setup of 480 ps or more. Inside each partition the
+flat figures stay within 0.2 ps of the partition alone; the two hold misses at FF are the top's
+own (a scan path in ``u_grid_out`` and the port path ``pt1_tdata[0]``), which the top's sign-off
+run reads alike (-7.5 and -3.4 ps). Seen to fail: a top parasitics file of the partition, a
+constraint file in the wrong unit or of the other mode, a reference register inside a partition,
+a partition constraint file without SRAM derates, and a missing input.
+
+``clock-report-1``: the per-instance clock report (``make clock-report``)
+---------------------------------------------------------------------------
+
+From the same sessions. Skew is the spread of the arrivals without derate (judged); the derated
+extremes are given for information. In ps:
+
+======  ===============  ==============  ===============  =================  ============
+corner  block skew       partition skew  top flops        partition flops    derated span
+======  ===============  ==============  ===============  =================  ============
+SS      65.1             25.7            404.7 to 469.8   417.0 to 454.5     377.0 to 500.0
+TT      59.8             21.1            321.3 to 381.1   335.3 to 368.1     301.1 to 405.2
+FF      58.2             19.1            275.3 to 333.5   291.9 to 322.3     258.3 to 354.4
+======  ===============  ==============  ===============  =================  ============
+
+SRAM clock pins: 422.7 to 446.2 ps at SS. hclk skew 8.5 ps at SS. Hold buffers: top 4.47% of its
+cell area (5,857 cells), each partition 3.43% (1,622 cells). Seen to fail on a partition skew
+limit set below the measured figure (and a loosened limit is refused).
+
+``idle-power-1``: idle power (``make idle-power``)
+-------------------------------------------------
+
+A gate-level run of the workload on both final netlists (Verilator, zero delay, the kit's cell
+models), one VCD for each window, then power at TT with both levels' parasitics: the full-rate
+pass 436.6 to 3,197.6 ns (3,867 cycles) drew 88.7 mW of standard-cell power (clock group 17.2
+mW), the idle window 3,227.5 to 4,726.3 ns (2,099 cycles) 7.42 mW (clock group 1.70 mW): 8.36%,
+against 15%. Every pin was annotated from the dumps; every partition clock pin took its own
+activity (0.962 pulses a cycle in the full pass, none in the idle window). SRAM power (271 and
+9.3 mW, the typical-only views) is left out of the ratio. Glitches are not counted. The model
+build takes about 20 minutes. Seen to fail on an empty window, a window of under 2,000 cycles
+and a missing parasitics file.
+
+Other checks on the final layouts
+---------------------------------
+
+- ``make gate-four-state``: three runs (ports, uniform, devox) from X on both final netlists; every
+  control output known from 5.4 ns, before the resets end at 28.6 ns; the bench passes; 46 s.
+  ``make gate-four-state-broken`` (the driver of irq opened) fails on irq as it must. Before
+  ``f1de2ae`` the run failed on ``ft_tlast`` and ``gout_tlast``.
+- ``make slvt-final``: partition 14.7%, top 18.9%.
+- ``make floorplan-final``: 31 items pass on both final layouts.
+- ``make scan-final``: the scan shift passes through all 44 chains of both final netlists
+  (550 s).
+- ``make ir-levels``: seen to fail on the partition's analysis given as the top's (no partition
+  loaded); the figures are in the README.
