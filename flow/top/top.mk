@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 
 .PHONY: top top-synth top-floorplan top-pdn top-scan-swap top-global-place top-scan-stitch top-place \
   top-picture top-content-check top-cts top-cts-repair top-global-route top-route \
-  top-routed-picture top-finish top-gds
+  top-eco top-routed-picture top-finish top-gds
 
 # As for the partition, a stage runs again only when the content of one of its inputs changed.
 top-content-check:
@@ -95,8 +95,13 @@ $(eval $(call top_inputs,route,$(TOP_BUILD)/7_1_global_route.odb $(TOP_CORNERS) 
 $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/route.inputs
 	$(call top_stage,route)
 
+# ECO round on the routed top: the misses of its last whole sign-off run, mended by hand-listed edits
+$(eval $(call top_inputs,eco,$(TOP_BUILD)/7_2_route.odb $(TOP_CORNERS) $(TOP_CLOCK_REPORTS) flow/top/eco.tcl $(TOP_SDC)))
+$(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/eco.inputs
+	$(call top_stage,eco)
+
 # fillers, then the final database, DEF and netlist
-$(eval $(call top_inputs,finish,$(TOP_BUILD)/7_2_route.odb $(TOP_SETUP) flow/top/finish.tcl))
+$(eval $(call top_inputs,finish,$(TOP_BUILD)/7_3_eco.odb $(TOP_SETUP) flow/top/finish.tcl))
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/finish.inputs
 	$(call top_stage,finish)
 
@@ -131,11 +136,13 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 	  > $(TOP_LOGS)/gds.log 2>&1 || (tail -30 $(TOP_LOGS)/gds.log; false)
 
 # picture of the routed top
-$(eval $(call top_inputs,routed_picture,$(TOP_BUILD)/7_2_route.odb $(BANK_BUILD)/views/pvb_bank.lef flow/top/routed_picture.tcl))
+$(eval $(call top_inputs,routed_picture,$(TOP_BUILD)/7_3_eco.odb $(BANK_BUILD)/views/pvb_bank.lef flow/top/routed_picture.tcl))
 doc/images/pvb_routed.png: $(TOP_BUILD)/routed_picture.inputs
 	@mkdir -p $(@D) $(TOP_LOGS)
 	TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -exit -no_splash flow/top/routed_picture.tcl \
 	  > $(TOP_LOGS)/routed_picture.log 2>&1 || (tail -30 $(TOP_LOGS)/routed_picture.log; false)
+
+top-eco: $(TOP_BUILD)/7_3_eco.odb
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
