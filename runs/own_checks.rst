@@ -75,3 +75,11 @@ Other checks on the final layouts
   (550 s).
 - ``make ir-levels``: seen to fail on the partition's analysis given as the top's (no partition
   loaded); the figures are in the README.
+
+``flat-timing-2``: flat timing after the ECO stage
+--------------------------------------------------
+
+``make flat-timing`` on the layout of ``eco-2``, with the parasitics and resolved constraints of
+its ``--only slack,electrical`` run: no negative slack in any mode or corner; setup +5.6 ps at SS
+(inside a partition), hold +0.5 ps at FF (the top's ECO'd scan end), +5.7 ps at TT, +13.8 ps at
+SS. That run had no whole report, so the top's own column compares with ``eco-2``'s slack check.

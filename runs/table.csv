@@ -52,3 +52,7 @@ top-route-8,pvb,detailed route,6.1,0.0,1.0,0,0,213904,64896,13.0,pvb_routed.rst
 top-route-9,pvb,detailed route,6.5,0.0,3.0,0,0,not kept,65636,20.5,pvb_top_signoff.rst
 top-route-10,pvb,detailed route,3.5,0.0,4.2,0,0,not kept,64235,23.3,pvb_top_signoff.rst
 top-route-11,pvb,detailed route,12.4,0.0,2.0,0,0,214142,66398,18.9,pvb_routed.rst
+bank-signoff-2,pvb_bank,sign-off,5.8,0.0,7.9,34,0,15912,30520,14.7,pvb_bank_signoff.rst
+top-signoff-2,pvb,sign-off,19.7,0.0,-7.5,0,0,214142,66398,18.9,pvb_top_signoff.rst
+eco-1,pvb,ECO sign-off check,-7.9,-7.9,0.0,0,0,not kept,66415,18.8,pvb_top_signoff.rst
+eco-2,pvb,ECO sign-off check,19.7,0.0,0.5,0,0,214143,66402,18.9,pvb_top_signoff.rst
