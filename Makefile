@@ -2,7 +2,7 @@ include tools/tools.mk
 include flow/bank/bank.mk
 include flow/top/top.mk
 include tools/equiv.mk
-include tools/netlist_poppy.mk
+include tools/gate_sim.mk
 include flow/flat/flat.mk
 include flow/power/power.mk
 include ci.mk
