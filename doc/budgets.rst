@@ -321,6 +321,17 @@ column add takes about 445 ps. The needed figures therefore differ from the budg
 The boundary is therefore closed by flat timing across both levels, and not by the partition's
 budgets alone. A partition rebuilt against these constraints must be timed flat again.
 
+The partition was rebuilt once with its constraints raised to the needed figures, with about
+10 ps of margin (475, 455, 415 and 405 ps on ``req_voxel``, ``req_data``, ``req_beat`` and
+``req_outside``, 520 ps on ``rsp_data``, hold budgets of -30 and -15 ps on ``rsp_data`` and
+``rsp_valid``; ``bank-budget-2``, ``runs/pvb_bank_budgets.rst``). The five worst paths after routing
+all ran through the sum SRAMs' read-modify-write loop, the partition's critical path, which lost
+about 20 ps to the placement of the more critical port registers and missed by 16.7 ps; the
+report of the port paths alone was not taken. The
+constraints therefore keep 400 and 450 ps, and the difference between them and the needed
+figures stays open until the partition and then the top are closed again against the raised
+figures.
+
 Flat timing of the boundary
 ---------------------------
 
