@@ -106,3 +106,11 @@ the other load on the machine. The testbench builds took 105 s and 101 s, and th
 build 435 s and 512 s, on about one core each, against 45 s, 34 s and 253 s for the whole steps
 before. Neither was looked into. On an idle machine ``CI_FUNCTION_THREADS`` can be raised above
 3, and that setting has not been timed.
+
+Landing check at c07b7b8
+------------------------
+
+The landing check of commit c07b7b8, which carries the closure's flow changes (the extraction
+stage after routing, the crossing nets' routing rule and the partition's wider supply pins; the
+top's ECO rounds are not in ``make ci``), ran ``.ci/run`` on the CI machine and passed in 1,676
+s, 27 minutes 56 seconds. Only that total was kept; its steps were not timed one by one.
