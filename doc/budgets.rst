@@ -341,6 +341,8 @@ setup at SS and hold at FF in flat timing, the partition's worst slack in its ow
 the same pins, and the needed budget. The tables below are its output for ``flat-timing-3``
 (the top of ``top-signoff-4`` with that run's parasitics and resolved constraints, and the
 partition of ``bank-signoff-4``), copied from the file that flow/flat/boundary_table.py writes.
+The release run's ``flat-timing-4``, on the same layouts rebuilt byte for byte, wrote the same
+tables.
 Shift mode gives the same needed figures, since the period cancels, within 0.1 ps of rounding.
 ``scan_en`` is held in both modes, so no path through it is timed. The last table gives the
 derated arrival at the partition's reference register in each instance.

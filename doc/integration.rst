@@ -11,7 +11,9 @@ Polegate-PVB partition budgets document. The views of the hardened unit and the 
 builds them are given under Views.
 
 Figures below name the run that made them. They come from the release candidate, the partition
-of ``bank-signoff-4`` and the top of ``top-signoff-4``, unless an earlier run is named.
+of ``bank-signoff-4`` and the top of ``top-signoff-4``, unless an earlier run is named. The
+release run, one ``make signoff`` at ``c07b7b8`` (``bank-signoff-5``, ``top-signoff-5``,
+``flat-timing-4``), rebuilt both layouts byte for byte as those and read the same figures.
 
 Pins
 ----
@@ -440,7 +442,9 @@ named.
   405.2 ps on ``req_beat`` against the 400 ps budget, 510.0 ps on ``rsp_data`` against 450 ps,
   and a hold budget of -28.2 ps on ``rsp_data`` against 0 (partition budgets document, on the
   inputs of ``flat-timing-3``). The boundary meets timing in flat timing only, so a change to
-  either level needs flat timing again.
+  either level needs flat timing again. A rebuild of the partition against these figures missed
+  by 16.7 ps on its SRAM loop after routing (``bank-budget-2``), so its constraints keep 400 and
+  450 ps.
 - Scan: only the shift has been simulated; capture and test patterns have not been run.
 - Figures that rest on the SRAMs' typical-only views are estimates: the SRAM paths, which take a
   10% derate as in sign-off, the unit's timing views, the power and the IR drop.

@@ -23,22 +23,26 @@ Contents
 Sign-off
 --------
 
-The figures come from the run recorded in ``runs/pvb_release.rst``: a checkout that began clean
-at ``090c0ef`` and was pulled to ``f9e62c3``, whose only change was to the top's ECO stage and
-its check, before the top was rebuilt and judged. No file that the flow reads has changed since.
+The figures come from the run recorded in ``runs/pvb_release.rst``: one ``make signoff`` from a
+checkout of ``c07b7b8`` that began with ``build/`` empty and ran from start to end without a stop,
+and ``make release`` after it in the same checkout. Every file that the flow reads is as at
+``f9e62c3``; the commits since changed documents, pictures and records only. Both levels came out byte for
+byte as in the run that the first declaration of this release, at ``a875c89``, named; that run
+had begun at ``090c0ef`` and been pulled to ``f9e62c3`` in one checkout.
 
 ============================  =====================================================================
 Level or check                Result
 ============================  =====================================================================
-``pvb_bank``                  SIGNOFF PASS (``bank-signoff-4``): setup +4.7 ps at SS, hold +9.0 ps at
+``pvb_bank``                  SIGNOFF PASS (``bank-signoff-5``): setup +4.7 ps at SS, hold +9.0 ps at
                               FF, skew 19.9 ps, IR drop 0.33%, 46.8 mW
-``pvb``                       SIGNOFF OPEN (``top-signoff-4``): 28 checks pass; open: ir (a
+``pvb``                       SIGNOFF OPEN (``top-signoff-5``): 28 checks pass; open: ir (a
                               ``tool:`` row); setup +6.9 ps at SS, hold +2.6 ps at FF, 397.8 mW
-own checks                    10 of 10 pass: flat timing (setup +4.6 ps, hold +2.6 ps), clock
+own checks                    all pass: flat timing (setup +4.6 ps, hold +2.6 ps), clock
                               record, boundary table, idle power 8.41%, summed IR 1.22% and
                               1.37%, SLVT 14.0% and 23.7%, floorplan, scan shift, four-state run
-release bars                  ``pvb_bank``: SIGNOFF PASS with ``--release``; ``pvb``: stopped
-                              unfinished for time, and bound to fail while the IR row is open
+release bars                  ``pvb_bank``: SIGNOFF PASS with ``--release`` (``bank-release-2``),
+                              its figures as recorded; ``pvb``: SIGNOFF FAIL with ``--release``
+                              (``top-release-1``), on the IR row alone, its figures as recorded
 ============================  =====================================================================
 
 Open items
@@ -47,16 +51,19 @@ Open items
 - The top's IR drop in the sign-off command's analysis: 2.16% on VDD and 2.28% on VSS against the
   top's 2.0%. The analysis draws each partition's 67 mA at the middle of each of its 22 supply
   pins, so the top's mesh must carry all of it to one row across each partition; the partition's
-  cells draw it along the pins. This stays in ``signoff/pending`` as a ``tool:`` row. The
-  project's own analysis, which cuts each pin into 10 um pieces and so draws the current along
-  it, stands in: 0.93% on VDD and 1.04% on VSS, 1.22% and 1.37% with the partition's drop. With the pins left whole it gives the command's figures exactly.
+  cells draw it along the pins. This stays in ``signoff/pending`` as a ``tool:`` row; the release
+  run tried it again and read the same figures. The project's own analysis, which cuts each pin
+  into 10 um pieces and so draws the current along it, stands in: 0.93% on VDD and 1.04% on VSS,
+  1.22% and 1.37% with the partition's drop. With the pins left whole it gives the command's
+  figures exactly.
 - The partition budgets of the request and response buses: derived from the placed top, they are
   larger than the figures that the partition's constraints use (partition budgets document); the
-  boundary meets timing in flat timing because the partition has slack of its own.
-- The release run of the top: started on the release layout and stopped unfinished, for time.
-  The release bars allow nothing open, so it would fail on the IR row.
-- One uninterrupted ``make signoff`` at the release commit: the recorded run was made in one
-  checkout across two commits, as ``runs/pvb_release.rst`` says.
+  boundary meets timing in flat timing because the partition has slack of its own. A rebuild of
+  the partition against the derived figures missed by 16.7 ps after routing on its SRAM loop
+  (``bank-budget-2``), so the constraints were not changed.
+- The top's release bars: ``signoff run --release`` at the top (``top-release-1``) ends SIGNOFF
+  FAIL, since the release bars allow nothing open and the IR row above is open. Every other
+  check passed and every figure agreed with the record.
 - Power density: 397.8 mW over 0.273 mm2, 1.46 W/mm2, above the 1.2 W/mm2 up to which the
   specification takes the split of the IR limit between the levels to hold.
 - The routing stages fail on any negative slack or router marker, whether or not

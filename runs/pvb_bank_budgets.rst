@@ -1,5 +1,5 @@
 Partition budgets from the placed top: re-closure attempt
-=======================================================
+=========================================================
 
 The partition budgets document derives, from the top of ``top-signoff-4`` and ``flat-timing-3``,
 the input and output delays that the top's boundary paths need: 464.5 ps on ``req_voxel``, 441.0

@@ -1,7 +1,125 @@
-Release candidate: make signoff from a clean checkout
-=====================================================
+Release 1.0: make signoff from a clean checkout
+===============================================
 
-A clone of the repository at ``090c0ef`` with an empty ``build/`` (a link to an empty folder)
+Run at c07b7b8
+--------------
+
+A clone of the repository at ``c07b7b8`` with an empty ``build/`` (a link to an empty folder)
+ran ``make signoff SIGNOFF_RUN_JOBS=14`` from start to end without a stop, from 03:46 to
+06:22 UTC, and then ``make release`` in the same checkout. Every file that the flow reads is
+as at ``f9e62c3``; the commits since changed documents, pictures and records only.
+
+``make signoff`` printed::
+
+    pass signoff-bank (1135 s)
+    pass signoff-top (5625 s)
+    pass flat-timing (281 s)
+    pass clock-record (8 s)
+    pass boundary-table (77 s)
+    pass idle-power (1109 s)
+    pass ir-levels (551 s)
+    pass slvt-final (5 s)
+    pass floorplan-final (88 s)
+    pass scan-final (429 s)
+    pass gate-four-state (33 s)
+    11 passed, 0 failed
+
+It took 2 hours 35 minutes 41 seconds of wall time and at most 16.4 GB of memory in one process.
+
+Both levels came out byte for byte as in the earlier run below: the partition's ``final.def``
+and ``final.v``, the top's ``7_4_eco.def``, and both levels' sign-off parasitics but for the date
+line. ``runs/signoff.csv`` was rewritten with the same figures, and the clock record differs only
+in the SHA-256 of the parasitics files, whose date line changed.
+
+``bank-signoff-5`` (``signoff run signoff/pvb_bank.toml -j 14 --record``, 19 minutes with the
+partition's rebuild)::
+
+    SIGNOFF PASS pvb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +4.7 ps at SS, hold +9.0 ps at FF, power 46.8 mW, 30,064 cells, IR drop 0.33%; the figures
+are those of ``bank-signoff-4``.
+
+``top-signoff-5`` (``signoff run signoff/pvb.toml -j 14 --record``, 94 minutes with the top's
+rebuild)::
+
+    SIGNOFF OPEN pvb (not signed off): 28 passed; open: ir; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+    OPEN  ir           0 of 2 items passed, 4139 s
+            fail drop/VDD: 2.1623 % (at most 2), 15.1 mV at u_bank5 (222.492, 355.59) [open: tool: ...]
+            fail drop/VSS: 2.2804 % (at most 2), 16 mV at u_bank4 (76.188, 355.586) [open: tool: ...]
+
+The IR row was tried again with this run and reads as before. Every other figure is that of
+``top-signoff-4``: setup +6.9 ps at SS, hold +2.6 ps at FF, 397.8 mW, 66,291 placed cells; DRC
+on 564 of 2,820 windows with nothing beyond the rules that stock blocks break.
+
+The own checks of the same run, each reproducing the figures of the earlier run:
+
+==================  ========  =========================================================================
+Step                Seconds   Result
+==================  ========  =========================================================================
+flat-timing         281       pass: setup +4.6 ps at SS, hold +2.6 ps at FF, every mode and corner
+                              (``flat-timing-4``)
+clock-record        8         pass: every pin of flat timing's worst paths within 0.5 ps of the
+                              report (``clock-report-3``, runs/clock_report.rst, regenerated)
+boundary-table      77        pass; the table equals that of the partition budgets document
+idle-power          1109      pass: 7.582 mW idle against 90.210 mW full load, 8.41% (``idle-power-3``)
+ir-levels           551       pass: own analysis 0.93% VDD, 1.04% VSS; with the partition 1.22%,
+                              1.37%
+slvt-final          5         pass: 14.0% and 23.7% of cells
+floorplan-final     88        pass
+scan-final          429       pass: no chain failed, 4 in the partition (1,945 cycles of 10 ns)
+                              and 40 in the top (5,845 cycles)
+gate-four-state     33        pass: 3 runs, every control output known from 5.365 ns
+==================  ========  =========================================================================
+
+``make views views-check`` in the same checkout, alongside the partition's release run, built
+every view of both levels in 1 minute 46 seconds and found no port of a Liberty view outside its
+tolerance (1% of the path inside the level, or 0.5 ps) at any corner. Largest differences, and
+the share of the tolerance used by the port nearest it:
+
+=========  ======  =============================  ==========================================
+level      corner  largest difference             nearest its tolerance
+=========  ======  =============================  ==========================================
+pvb_bank   SS      -0.75 ps ``rsp_data[266]``     21% (``rsp_data[266]``)
+pvb_bank   TT      -0.39 ps ``scan_out[1]``       13% (``rsp_data[285]``)
+pvb_bank   FF      -0.32 ps ``scan_out[2]``       14% (``rsp_data[159]``)
+pvb        SS      -1.02 ps ``ahb_hrdata[14]``    35% (``ahb_hwdata[5]``)
+pvb        TT      -1.08 ps ``ahb_hrdata[3]``     42% (``ahb_hwdata[5]``)
+pvb        FF      -0.90 ps ``ahb_hrdata[1]``     37% (``ahb_hwdata[5]``)
+=========  ======  =============================  ==========================================
+
+Release bars
+~~~~~~~~~~~~
+
+``make release`` followed in the same checkout, from 06:22 to 07:49 UTC (1 hour 26 minutes), and
+exited 2, since the top's run failed:
+
+``bank-release-2`` (``signoff run signoff/pvb_bank.toml -j 14 --release``)::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS pvb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``top-release-1`` (``signoff run signoff/pvb.toml -j 14 --release``), the top's first release run
+to finish::
+
+    FAIL  ir           0 of 2 items passed, 3874 s
+            fail drop/VDD: 2.1623 % (at most 2), 15.1 mV at u_bank5 (222.492, 355.59) [open: tool: ...]
+            fail drop/VSS: 2.2804 % (at most 2), 16 mV at u_bank4 (76.188, 355.586) [open: tool: ...]
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF FAIL pvb (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna,
+    rebuilt, faults
+
+The release bars allow nothing open, so the IR row, a ``tool:`` row in ``signoff/pending``, fails
+the top's release run; it is the only check that failed, and every figure agreed with the record
+of ``top-signoff-5``. Release 1.0 is therefore declared with the top's release bars failed on
+that row alone, as the release notes say.
+
+Earlier run at 090c0ef and f9e62c3
+----------------------------------
+
+This run gave the figures that the first declaration of release 1.0, at ``a875c89``, named. A
+clone of the repository at ``090c0ef`` with an empty ``build/`` (a link to an empty folder)
 ran ``make signoff SIGNOFF_RUN_JOBS=14``. It rebuilt the partition and the top to GDS; the
 partition came out byte for byte as the layout of ``bank-signoff-3`` (``final.def`` and
 ``final.v``), and the top's routed and ECO stages as those of ``top-route-15``.
@@ -65,11 +183,14 @@ gate-four-state     35        pass
 ``make signoff`` ended ``10 passed, 0 failed`` for the steps from ``signoff-top`` on.
 
 ``make views views-check`` then built every view of both levels from these layouts and their
-sign-off runs and found no port of a Liberty view outside its tolerance at any corner (largest
-difference 0.90 ps, ``ahb_hrdata[1]`` at FF, against a tolerance of 1% of the path).
+sign-off runs and found no port of a Liberty view outside its tolerance at any corner. An earlier
+version of this record gave the largest difference as 0.90 ps, which is the largest at FF only;
+over all corners it is 1.08 ps (``ahb_hrdata[3]`` at TT), and the port nearest its tolerance
+(1% of the path or 0.5 ps) used 42% of it (``ahb_hwdata[5]`` at TT), as in the run at ``c07b7b8``
+above.
 
-Release bars
-------------
+Release bars of the earlier run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/pvb_bank.toml -j 10 --release`` on the same checkout (``bank-release-1``)::
 

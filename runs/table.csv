@@ -79,3 +79,10 @@ idle-power-2,pvb,idle power,not read,not read,not read,not run,not run,not kept,
 bank-release-1,pvb_bank,release bars,4.7,0.0,9.0,not run,0,not kept,30064,14.0,pvb_release.rst
 bank-budget-1,pvb_bank,global route (stopped in detailed route),-26.2,not read,not read,not read,not routed,not kept,not read,not read,pvb_bank_budgets.rst
 bank-budget-2,pvb_bank,detailed route,-16.7,-233.6,6.8,not read,0,not kept,31981,16.3,pvb_bank_budgets.rst
+bank-signoff-5,pvb_bank,sign-off (release run),4.7,0.0,9.0,not run,0,not kept,30064,14.0,pvb_release.rst
+top-signoff-5,pvb,sign-off (release run),6.9,0.0,2.6,0,0,214397,66291,23.7,pvb_release.rst
+flat-timing-4,pvb,flat timing (release run),4.6,0.0,2.6,not run,not run,not kept,not kept,not kept,pvb_release.rst
+clock-report-3,pvb,clock report (release run),not read,not read,not read,not run,not run,not kept,not kept,not kept,clock_report.rst
+idle-power-3,pvb,idle power (release run),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_release.rst
+bank-release-2,pvb_bank,release bars (release run),4.7,0.0,9.0,not run,0,not kept,30064,14.0,pvb_release.rst
+top-release-1,pvb,release bars (release run),6.9,0.0,2.6,0,0,214397,66291,23.7,pvb_release.rst
