@@ -2,9 +2,10 @@ Polegate-PVB release 1.0
 ========================
 
 Release 1.0 of Polegate-PVB is the point-voxel branch unit as a hardened top ``pvb`` over eight
-instances of the hardened partition ``pvb_bank``, in ASAP7 at 1.4 GHz. It is the commit that
-adds these notes, which the README names, and ``make`` builds it from a clean checkout with the
-installed tools.
+instances of the hardened partition ``pvb_bank``, in ASAP7 at 1.4 GHz. It is commit
+``fbe0dae``, which the README names and which records the release run below, and ``make`` builds
+it from a clean checkout with the installed tools. It was first declared at ``a875c89`` on the
+same design, from a run that spanned two commits.
 
 Contents
 --------
