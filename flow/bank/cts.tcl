@@ -22,12 +22,12 @@ foreach iterm [$clock_net getITerms] {
 puts "cts: $srams SRAM clock pins on [$clock_net getName]"
 
 # A branch of the sum SRAMs' clock pins of their own. Their read-modify-write loop runs from one SRAM
-# through the add into another, with some 20 ps to spare, and always within one logic column: the
-# west column's SRAMs 0, 2, 4 and 6 feed one another, and the east column's 1, 3, 5 and 7 (every
-# failing end of bank-budget-3 to bank-budget-10). When the tree reached each SRAM on a leaf of its
-# own, two SRAMs of the loop shared only the first 85 ps of their 200 to 230 ps of latency, and 5%
-# of derate on either side of the rest cost the loop about 13 ps (bank-budget-5,
-# runs/pvb_bank_budgets.rst). The branch: a buffer beside each SRAM's clock pin (at the upper left or
+# through the add into another, with some 20 ps to spare, and within one logic column: the west
+# column's SRAMs 0, 2, 4 and 6 feed one another, and the east column's 1, 3, 5 and 7 (so did every
+# loop path read among the worst of bank-budget-3 to bank-budget-10). When the tree reached each SRAM
+# on a leaf of its own, the two SRAMs of bank-budget-5's worst path shared only the first 85 ps of
+# their 200 to 230 ps of latency, and 5% of derate on either side of the rest cost that path about
+# 13 ps (runs/pvb_bank_budgets.rst). The branch: a buffer beside each SRAM's clock pin (at the upper left or
 # right corner of the SRAM, at y = 85.7 um in the south row and 178.6 um in the north row), and one
 # buffer for each column's four, in the middle of the column halfway between the rows, so that
 # each of the four is 15 um across and 46 um up or down from it. Only the nets beside the pins reach

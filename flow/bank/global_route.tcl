@@ -35,7 +35,7 @@ set hold_margin 5
 global_route -start_incremental
 
 # The tree was balanced on estimated wires. On the global routes its latency grows unevenly: in
-# bank-budget-2 to bank-budget-4 the SRAM clock pins spread from about 8 ps to 18 ps, and the SRAM
+# bank-budget-2 to bank-budget-4 the SRAM clock pins spread from about 8 ps to 13 to 18 ps, and the SRAM
 # read-modify-write loop, which runs from one SRAM to another with some 20 ps to spare, lost that
 # skew. The tree is evened out on these routes first, by skew, before the data paths are repaired.
 # The tree's cells are SLVT (cts.tcl), so SLVT is free for this step alone.
