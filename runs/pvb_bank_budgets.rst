@@ -1,14 +1,15 @@
-Partition budgets from the placed top: re-closure attempt
-=========================================================
+Partition budgets from the placed top: re-closure
+=================================================
 
-The partition budgets document derives, from the top of ``top-signoff-4`` and ``flat-timing-3``,
-the input and output delays that the top's boundary paths need: 464.5 ps on ``req_voxel``, 441.0
-on ``req_data``, 405.2 on ``req_beat``, 392.0 on ``req_outside``, 510.0 on ``rsp_data``, and a
-hold budget of -28.2 ps on ``rsp_data`` and -11.2 ps on ``rsp_valid``, against the 400 ps, 450 ps
-and 0 ps of the partition's constraints. These runs rebuilt the partition with its constraints
-raised to those figures, to see whether it closes against them. Neither was kept, and the
-constraints stay at 400 ps and 450 ps; the difference is an open item of the partition budgets
-document.
+The partition budgets document derives, from the top of ``top-signoff-4`` and ``flat-timing-3``
+(``flat-timing-4`` in the release run at ``c07b7b8`` wrote the same table), the input and output
+delays that the top's boundary paths need: 464.5 ps on ``req_voxel``, 441.0 on ``req_data``, 405.2
+on ``req_beat``, 392.0 on ``req_outside``, 510.0 on ``rsp_data``, and a hold budget of -28.2 ps on
+``rsp_data`` and -11.2 ps on ``rsp_valid``, against the 400 ps, 450 ps and 0 ps that the
+partition's constraints held until then. These runs rebuilt the partition against those figures.
+The first two (``bank-budget-1`` and ``-2``) raised only the short budgets, with margin, and were
+not kept. The rest took every group's figure and found and mended, in the flow, what the partition's
+SRAM loop lost; the last of them (``bank-budget-13``) closed and was committed.
 
 Both runs are ``make bank`` (8 threads) in a scratch clone of ``c07b7b8`` with only
 ``constraints/pvb_bank.sdc`` and the partition's port entries in ``signoff/pvb_bank.toml``
@@ -54,8 +55,118 @@ after routing in the comparison. The raised budgets make the request and respons
 critical at placement, which pulls them and their logic toward the north edge, and the loop
 below lost about 20 ps. The hold buffers grew by 978 on the tighter input and output windows.
 
-What this decided: the partition does not close against the derived budgets without a new
-closure of its SRAM loop, which with the top's closure that must follow on the new views does
-not fit a release run. The constraints keep 400 ps and 450 ps, flat timing closes the boundary
-across both levels (``flat-timing-4``), and the partition budgets document lists the
-difference as open. These runs left no committed file changed.
+What this decided at the time: the partition did not close against the derived budgets without
+a new closure of its SRAM loop. These two runs left no committed file changed.
+
+Rebuilds against the figures themselves
+---------------------------------------
+
+Eleven more rebuilds (``bank-budget-3`` to ``bank-budget-13``, ``make bank`` at 8 threads in the
+development checkout from ``a027687``) took every port group's budget from the boundary table of
+``flat-timing-4``, maximum and minimum alike, in place of the single 400 ps and 450 ps, and
+looked for the cause of the loss on the SRAM loop. The last of them closed, and its budgets and
+flow were committed at ``1dbe65b``.
+
+``bank-budget-3``: each needed maximum rounded up to 5 ps and each minimum down to 5 ps, so
+465 ps on ``req_voxel``, 445 on ``req_data``, 515 and -30 ps on ``rsp_data``, -15 ps on
+``rsp_valid``, and minimum input delays of 15 to 120 ps where the placed top gives 19.8 to 124.1
+(the request paths then need no hold buffers). ``scan_en`` kept 400 and 0 ps, since it is held by
+case analysis and has no figure. The loop missed by 28.8 ps after routing. The tree was balanced
+on estimated wires (SS mean 214 ps at the flops, the SRAMs within 8.4 ps), but on the global
+routes its latency grew to 235 ps and after routing to 249 ps, with the SRAM clock pins 25 ps
+apart; the committed partition's tree came out at 202 ps with the SRAMs 9.3 ps apart. A timing
+session on the database after the repair that follows the tree placed the growth on the global
+routes of the trunk's upper nets: the buffers behind ``clkbuf_1_0__f_clk`` came 24 to 40 ps later
+than on the estimate, and one trunk net that also drives a clock gate ran 48 um on M2 along the
+channel between the SRAM rows.
+
+``bank-budget-4``: as ``bank-budget-3`` with the figures rounded outwards to the picosecond
+(465, 442, 511 and -29 ps and so on), the budgets kept in the end. The trunk nets were also asked
+to stay on M4 and M5 at both routes; on the database of ``bank-budget-3`` that request left every
+clock figure of the global routes as it was, so this run tested the rounding alone, and the
+request was not kept. The loop missed by 17.3 ps, hold by 0.9 ps; the SRAMs were 18.9 ps apart.
+
+``bank-budget-5``: as ``bank-budget-4``, with the tree evened out by skew on the first global
+routes, before the repair of the data paths (``even_clock_tree`` in
+``flow/bank/global_route.tcl``, with SLVT free for that step, since the tree's cells are SLVT; a
+first try without that freedom changed no cell). On ``bank-budget-4``'s database this took the
+spread at the flops from 23.8 to 15.8 ps and at the SRAMs from 18.3 to 9.6 ps. After routing the
+SRAMs were 8.6 ps apart, hold read +8.5 ps, and the loop still missed by 9.3 ps on four ends
+(``g_sum[4]`` to ``g_sum[0]`` and ``[2]``, ``g_sum[2]`` to ``g_sum[4]``). The worst of them
+shows where the rest goes: 239.8 ps of SRAM clock to output, 389 ps of add and wire, 55 ps of
+setup, and, of the two SRAMs' 200 to 230 ps of clock latency, only the first 85 ps shared, so
+that the 5% derates on the rest cost about 13 ps after the 8.5 ps of pessimism removed. The
+paths ``g_sum[4]`` to ``g_sum[2]`` (-8.9 ps) and back (-1.6 ps) together miss by 10.5 ps, which no
+skew between the two can mend; only a longer shared clock path can.
+
+``bank-budget-6`` to ``bank-budget-10`` gave the sum SRAMs a clock branch of their own, built
+before the tree, so that two SRAMs of the loop share more of their clock path:
+
+- ``bank-budget-6``: one buffer in the middle of each row's four clock pins and one above both.
+  The pessimism removed rose from 8.5 to 32.5 ps, but the row nets, which reach macro pins, went
+  onto the lower layers: the north row's far SRAM came 11 ps after its near one, and the loop
+  missed by 12.0 ps.
+- ``bank-budget-7``: the same on a wide rule (312 nm on M4 and M5). The SRAMs came later still
+  (54 ps apart on the global routes); -12.1 ps.
+- ``bank-budget-8``: a buffer beside each SRAM clock pin, so that the row nets drive buffers only
+  and keep to the clock layers. Each row then spread 3 ps, but the north row came 11 ps after the
+  south one; -11.4 ps.
+- ``bank-budget-9``: the top buffer moved to an equal distance from both rows. The rows came
+  18 ps apart the other way: the tree builder had built a tree of its own on the branch's top net,
+  with two more buffers ahead of the south row alone; -13.1 ps.
+- ``bank-budget-10``: the branch's nets left to the tree builder as they are. The top net then ran
+  185 um, the south leg 8 ps behind the north one, and the response bus's hold missed by 11.7 ps;
+  -19.7 ps.
+
+Every failing loop path of these runs stayed within one logic column: the west column's SRAMs
+0, 2, 4 and 6 feed one another, and the east column's 1, 3, 5 and 7. ``bank-budget-11`` therefore
+drove each column's four SRAM buffers from one buffer in the middle of that column, halfway
+between the rows, each of the four 15 um across and 46 um up or down from it, with no buffer
+above the two. The SRAMs were 2.6 ps apart on the global routes and the loop met, +1.5 ps after
+routing, but ``rsp_data`` missed hold by 7.5 ps. The tree builder had planned 7 ps of skew on
+purpose, which kept the tree from being evened out on the global routes, and the response
+registers came 11 ps (SS) to 20 ps (FF) ahead of the reference register of the port budgets. Under
+the hold budget of -29 ps the output may change no sooner than 37 ps after the reference at FF,
+and must reach the pin at SS by 511 ps before the next one; with the register that far ahead at
+FF and not at SS, no delay met both.
+
+``bank-budget-12`` asked the tree builder for no skew on purpose by its own option for that
+(``-may_skew 0``); the tree came out the same, and the run was stopped after global routing.
+``bank-budget-13`` built the tree with no skew on purpose at all (the builder's ``-max_skew 0``,
+in ``balanced_clock_tree``), so that the evening on the global routes bounds the skew. The global
+routes read -3.1 ps of setup and +6.6 ps of hold, flops 11.6 ps apart and SRAMs 6.4 ps, and after
+routing the partition met the routed stage's check at +6.3 ps of setup and +7.2 ps of hold, with
+no marker, and went on to its GDS and views.
+
+==============  ===============================  ==========  ==========  =======  =======  =====
+run             change                           SS setup    FF hold     cells    hold     SLVT
+                                                                                  buffers
+==============  ===============================  ==========  ==========  =======  =======  =====
+bank-route-11   committed partition at c07b7b8   +4.0 ps     +8.4 ps     30,064   2.79%    14.0%
+bank-budget-3   budgets to 5 ps                  -28.8 ps    +5.1 ps     30,718   2.72%    11.0%
+bank-budget-4   budgets to 1 ps                  -17.3 ps    -0.9 ps     30,079   2.15%    14.8%
+bank-budget-5   tree evened on global routes     -9.3 ps     +8.5 ps     29,893   2.06%    15.3%
+bank-budget-6   SRAM branch, row buffers         -12.0 ps    -2.3 ps     31,038   4.78%    16.7%
+bank-budget-7   the same on wide wires           -12.1 ps    -4.6 ps     30,836   4.60%    14.7%
+bank-budget-8   a buffer at each SRAM pin        -11.4 ps    +2.1 ps     31,315   4.64%    15.7%
+bank-budget-9   top buffer between the rows      -13.1 ps    +3.5 ps     32,064   4.32%    37.4%
+bank-budget-10  branch nets left as they are     -19.7 ps    -11.7 ps    29,676   2.66%    17.5%
+bank-budget-11  one buffer per logic column      +1.5 ps     -7.5 ps     29,846   2.16%    14.7%
+bank-budget-13  no skew on purpose               +6.3 ps     +7.2 ps     31,051   3.00%    15.6%
+==============  ===============================  ==========  ==========  =======  =======  =====
+
+The figures are those of the routing stage's own check, on the flow's extraction after its last
+repair (``bank-route-11`` is the committed partition's at ``c07b7b8``, which its release run
+rebuilt with the same figures; sign-off read +4.7 ps on it). The SLVT share of ``bank-budget-9``
+is above the limit of 28%; that run was not kept for other reasons and its SLVT was not looked
+into.
+
+What this decided: the port groups' own budgets were never the limit. The setup misses were all
+on the SRAM loop (the five worst ends of each run's report), none on a port path, and the hold
+misses that were read (``bank-budget-10`` and ``-11``) were on ``rsp_data`` under its hold budget,
+where the clock of the response registers against the reference decides whether a window is
+left. The loop turns on how much clock path its two SRAMs share and how evenly the tree comes out
+on the routed wires. ``bank-budget-13``'s changes are committed: the budgets to the picosecond,
+the column branch of the SRAM clocks, the tree with no skew on purpose and its evening on the
+global routes. The partition's sign-off and the top's closure on its views follow in the run at
+``1dbe65b`` (release run record).

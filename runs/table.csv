@@ -86,3 +86,14 @@ clock-report-3,pvb,clock report (release run),not read,not read,not read,not run
 idle-power-3,pvb,idle power (release run),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_release.rst
 bank-release-2,pvb_bank,release bars (release run),4.7,0.0,9.0,not run,0,not kept,30064,14.0,pvb_release.rst
 top-release-1,pvb,release bars (release run),6.9,0.0,2.6,0,0,214397,66291,23.7,pvb_release.rst
+bank-budget-3,pvb_bank,detailed route,-28.8,not read,5.1,not read,not read,not kept,30718,11.0,pvb_bank_budgets.rst
+bank-budget-4,pvb_bank,detailed route,-17.3,not read,-0.9,not read,not read,not kept,30079,14.8,pvb_bank_budgets.rst
+bank-budget-5,pvb_bank,detailed route,-9.3,not read,8.5,not read,not read,not kept,29893,15.3,pvb_bank_budgets.rst
+bank-budget-6,pvb_bank,detailed route,-12.0,not read,-2.3,not read,not read,not kept,31038,16.7,pvb_bank_budgets.rst
+bank-budget-7,pvb_bank,detailed route,-12.1,not read,-4.6,not read,not read,not kept,30836,14.7,pvb_bank_budgets.rst
+bank-budget-8,pvb_bank,detailed route,-11.4,not read,2.1,not read,not read,not kept,31315,15.7,pvb_bank_budgets.rst
+bank-budget-9,pvb_bank,detailed route,-13.1,not read,3.5,not read,not read,not kept,32064,37.4,pvb_bank_budgets.rst
+bank-budget-10,pvb_bank,detailed route,-19.7,not read,-11.7,not read,not read,not kept,29676,17.5,pvb_bank_budgets.rst
+bank-budget-11,pvb_bank,detailed route,1.5,not read,-7.5,not read,not read,not kept,29846,14.7,pvb_bank_budgets.rst
+bank-budget-12,pvb_bank,global route (stopped),not read,not read,not read,not read,not routed,not kept,not read,not read,pvb_bank_budgets.rst
+bank-budget-13,pvb_bank,detailed route,6.3,not read,7.2,not read,0,not kept,31051,15.6,pvb_bank_budgets.rst
