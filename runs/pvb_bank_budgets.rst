@@ -5,11 +5,12 @@ The partition budgets document derives, from the top of ``top-signoff-4`` and ``
 (``flat-timing-4`` in the release run at ``c07b7b8`` wrote the same table), the input and output
 delays that the top's boundary paths need: 464.5 ps on ``req_voxel``, 441.0 on ``req_data``, 405.2
 on ``req_beat``, 392.0 on ``req_outside``, 510.0 on ``rsp_data``, and a hold budget of -28.2 ps on
-``rsp_data`` and -11.2 ps on ``rsp_valid``, against the 400 ps, 450 ps and 0 ps that the
-partition's constraints held until then. These runs rebuilt the partition against those figures.
+``rsp_data`` and -11.2 ps on ``rsp_valid``, against the 400 ps, 450 ps and 0 ps of the
+partition's constraints. These runs rebuilt the partition against those figures.
 The first two (``bank-budget-1`` and ``-2``) raised only the short budgets, with margin, and were
 not kept. The rest took every group's figure and found and mended, in the flow, what the partition's
-SRAM loop lost; the last of them (``bank-budget-13``) closed and was committed.
+SRAM loop lost; ``bank-budget-13`` closed and was committed, and then taken back when the top
+did not close on its views.
 
 Both runs are ``make bank`` (8 threads) in a scratch clone of ``c07b7b8`` with only
 ``constraints/pvb_bank.sdc`` and the partition's port entries in ``signoff/pvb_bank.toml``
@@ -61,11 +62,11 @@ a new closure of its SRAM loop. These two runs left no committed file changed.
 Rebuilds against the figures themselves
 ---------------------------------------
 
-Eleven more rebuilds (``bank-budget-3`` to ``bank-budget-13``, ``make bank`` at 8 threads in the
+Twelve more rebuilds (``bank-budget-3`` to ``bank-budget-14``, ``make bank`` at 8 threads in the
 development checkout from ``a027687``) took every port group's budget from the boundary table of
 ``flat-timing-4``, maximum and minimum alike, in place of the single 400 ps and 450 ps, and
-looked for the cause of the loss on the SRAM loop. The last of them closed, and its budgets and
-flow were committed at ``1dbe65b``.
+looked for the cause of the loss on the SRAM loop. ``bank-budget-13`` closed and was committed at
+``1dbe65b``; the next section tells why it was taken back and what ``bank-budget-14`` found.
 
 ``bank-budget-3``: each needed maximum rounded up to 5 ps and each minimum down to 5 ps, so
 465 ps on ``req_voxel``, 445 on ``req_data``, 515 and -30 ps on ``rsp_data``, -15 ps on
@@ -166,7 +167,47 @@ on the SRAM loop (the five worst ends of each run's report), none on a port path
 misses that were read (``bank-budget-10`` and ``-11``) were on ``rsp_data`` under its hold budget,
 where the clock of the response registers against the reference decides whether a window is
 left. The loop turns on how much clock path its two SRAMs share and how evenly the tree comes out
-on the routed wires. ``bank-budget-13``'s changes are committed: the budgets to the picosecond,
-the column branch of the SRAM clocks, the tree with no skew on purpose and its evening on the
-global routes. The partition's sign-off and the top's closure on its views follow in the run at
-``1dbe65b`` (release run record).
+on the routed wires. ``bank-budget-13``'s changes were committed at ``1dbe65b`` (the budgets to
+the picosecond, the column branch of the SRAM clocks, the tree with no skew on purpose and its
+evening on the global routes, and three layout hooks for them), and then taken back, as below.
+
+The partition's sign-off and the top on its views
+-------------------------------------------------
+
+``make signoff`` from a clean clone of ``8c5a9e3`` (``1dbe65b`` with two comments reworded)
+rebuilt the partition byte for byte as ``bank-budget-13`` and ran its sign-off (``bank-signoff-6``,
+``signoff run signoff/pvb_bank.toml -j 14 --record``, 950 s with the rebuild)::
+
+    SIGNOFF FAIL pvb_bank (not signed off): 27 passed; failed: electrical
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[0],
+            scan_in[1], scan_in[2], scan_in[3]
+
+Setup read +8.5 ps at SS and hold +7.2 ps at FF, 46.9 mW. With a minimum input delay of 124 ps the
+scan inputs had no hold buffer, and each reached the scan pin of its chain's first flop directly,
+which the flow's port buffering had taken for a register's input. The run was stopped there.
+
+The top was rebuilt in the development checkout on that partition's views (``top-route-16``,
+``make top-gds``). Its repair after the tree read -78.3 ps, the global routes -45.7 ps, and the
+routed stage's check stopped the flow at -40.5 ps of setup (hold +5.2 ps), before the ECO rounds.
+The worst path ran from the unit's input ``gin_tvalid`` through 280 ps of logic into
+``u_grid_in.taken_all``: the top's flops were reached at 467.5 ps on average at SS, against about
+410 ps on the released top, with the partitions' clock pins at 249.5 ps against 210 to 228, and an
+input's budget counts from the reference register's late arrival while the capturing flop takes
+its early one, so the longer tree's derates fell on the path whole. The released top had met the
+same paths after routing.
+
+``bank-budget-14`` then gave the scan inputs port buffers of their own (a scan flop's scan pin
+counted as logic in the flow's port buffering). The four buffers moved the rest enough that the
+partition missed again after routing, now on ``rsp_data``: -4.1 ps of setup and -5.9 ps of hold,
+the window between 511 ps at SS and -29 ps at FF that ``bank-budget-11`` had missed too. The SRAM
+loop met.
+
+What this decided: the derived budgets cannot land without the top closed again on the new
+partition's views, which did not fit the session after the partition closed, and the partition's
+closure against them is not yet robust (one of the last two rebuilds met, the other missed on the
+response bus). The budgets, the flow changes and the hooks were taken back (``0a33521``,
+``7bd65a8``); the constraints, flow and both layouts are again those of release 1.0. What the next
+closure needs: the response registers clocked at the reference register at both corners (or the
+``rsp_data`` drivers chosen for the window), the scan input port buffers, and the top's tree
+balanced again on the new views.

@@ -97,3 +97,6 @@ bank-budget-10,pvb_bank,detailed route,-19.7,not read,-11.7,not read,not read,no
 bank-budget-11,pvb_bank,detailed route,1.5,not read,-7.5,not read,not read,not kept,29846,14.7,pvb_bank_budgets.rst
 bank-budget-12,pvb_bank,global route (stopped),not read,not read,not read,not read,not routed,not kept,not read,not read,pvb_bank_budgets.rst
 bank-budget-13,pvb_bank,detailed route,6.3,not read,7.2,not read,0,not kept,31051,15.6,pvb_bank_budgets.rst
+bank-signoff-6,pvb_bank,sign-off (stopped after the partition),8.5,0.0,7.2,not run,0,not kept,31051,15.6,pvb_bank_budgets.rst
+top-route-16,pvb,detailed route,-40.5,-62.4,5.2,not read,not read,not kept,64718,21.5,pvb_bank_budgets.rst
+bank-budget-14,pvb_bank,detailed route,-4.1,not read,-5.9,not read,not read,not kept,30635,15.1,pvb_bank_budgets.rst
