@@ -194,8 +194,23 @@ The worst path ran from the unit's input ``gin_tvalid`` through 280 ps of logic 
 ``u_grid_in.taken_all``: the top's flops were reached at 467.5 ps on average at SS, against about
 410 ps on the released top, with the partitions' clock pins at 249.5 ps against 210 to 228, and an
 input's budget counts from the reference register's late arrival while the capturing flop takes
-its early one, so the longer tree's derates fell on the path whole. The released top had met the
-same paths after routing.
+its early one, so the longer tree's derates fell on the path whole. A timing session on both
+routed tops (the flow's own extraction, SS) compares the worst path from ``gin_tvalid``:
+
+==============================  ======================  ======================
+                                released top            ``top-route-16``
+==============================  ======================  ======================
+endpoint                        ``u_grid_in.gin_tready`` ``u_grid_in.taken_all``
+reference register, late        423.4 ps                493.1 ps
+capturing flop, early           387.7 ps                442.4 ps
+data path from the pin          250.1 ps                280.4 ps
+slack                           +6.2 ps                 -40.5 ps
+==============================  ======================  ======================
+
+The reference and the capturing flop came 15 ps further apart, and the path from the pin 30 ps
+longer: its logic was placed farther from the pin and ran through three repeaters of 22 to 60 ps.
+Both are the top's own placement and tree, rebuilt on the new views; neither follows from the
+partition's budgets.
 
 ``bank-budget-14`` then gave the scan inputs port buffers of their own (a scan flop's scan pin
 counted as logic in the flow's port buffering). The four buffers moved the rest enough that the
