@@ -197,15 +197,15 @@ input's budget counts from the reference register's late arrival while the captu
 its early one, so the longer tree's derates fell on the path whole. A timing session on both
 routed tops (the flow's own extraction, SS) compares the worst path from ``gin_tvalid``:
 
-==============================  ======================  ======================
-                                released top            ``top-route-16``
-==============================  ======================  ======================
-endpoint                        ``u_grid_in.gin_tready`` ``u_grid_in.taken_all``
-reference register, late        423.4 ps                493.1 ps
-capturing flop, early           387.7 ps                442.4 ps
-data path from the pin          250.1 ps                280.4 ps
-slack                           +6.2 ps                 -40.5 ps
-==============================  ======================  ======================
+==============================  ==========================  ==========================
+                                released top                ``top-route-16``
+==============================  ==========================  ==========================
+endpoint                        ``u_grid_in.gin_tready``    ``u_grid_in.taken_all``
+reference register, late        423.4 ps                    493.1 ps
+capturing flop, early           387.7 ps                    442.4 ps
+data path from the pin          250.1 ps                    280.4 ps
+slack                           +6.2 ps                     -40.5 ps
+==============================  ==========================  ==========================
 
 The reference and the capturing flop came 15 ps further apart, and the path from the pin 30 ps
 longer: its logic was placed farther from the pin and ran through three repeaters of 22 to 60 ps.
