@@ -218,6 +218,20 @@ partition missed again after routing, now on ``rsp_data``: -4.1 ps of setup and 
 the window between 511 ps at SS and -29 ps at FF that ``bank-budget-11`` had missed too. The SRAM
 loop met.
 
+``bank-budget-15`` (scratch only) took ``bank-budget-14`` and added an ECO stage after routing,
+on the parasitics of sign-off's extractor, as the top has: hold repaired with no margin beyond
+the uncertainty, then setup, then hold again, the changed nets routed again, and a check on a new
+extraction; the routing stage then failed only on router markers. On sign-off's extraction the
+routed partition read +0.1 ps of setup and -9.4 ps of hold before the ECO, with 77 ``rsp_data``
+bits short of hold. Every ``rsp_data`` bit kept a window, its setup slack at SS plus its hold
+slack at FF, of 8.4 ps or more, and each of the 77 had at least 25.9 ps of setup, enough for a
+buffer that gains 0.35 ps at FF for each ps it costs at SS. The ECO still ended at -29.5 ps of
+setup and -6.3 ps of hold: the 16 hold buffers it placed went where the full row of port registers
+at the north edge had room, up to some 60 ps of wire and load away at SS (``rsp_data[315]``: the
+flop's output 85.6 ps and the buffer 59.9 ps, against about 63 ps for both before), and
+``rsp_data[47]`` kept -6.3 ps. A hold repair of the response bus needs room beside its drivers,
+or delay that costs as much at FF as at SS, such as wire.
+
 What this decided: the derived budgets cannot land without the top closed again on the new
 partition's views, which did not fit the session after the partition closed, and the partition's
 closure against them is not yet robust (one of the last two rebuilds met, the other missed on the

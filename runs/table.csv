@@ -100,3 +100,4 @@ bank-budget-13,pvb_bank,detailed route,6.3,not read,7.2,not read,0,not kept,3105
 bank-signoff-6,pvb_bank,sign-off (stopped after the partition),8.5,0.0,7.2,not run,0,not kept,31051,15.6,pvb_bank_budgets.rst
 top-route-16,pvb,detailed route,-40.5,-62.4,5.2,not read,not read,not kept,64718,21.5,pvb_bank_budgets.rst
 bank-budget-14,pvb_bank,detailed route,-4.1,not read,-5.9,not read,not read,not kept,30635,15.1,pvb_bank_budgets.rst
+bank-budget-15,pvb_bank,ECO on sign-off's extraction,-29.5,-273.3,-6.3,not read,0,not kept,30651,15.1,pvb_bank_budgets.rst
