@@ -227,9 +227,9 @@ bits short of hold. Every ``rsp_data`` bit kept a window, its setup slack at SS 
 slack at FF, of 8.4 ps or more, and each of the 77 had at least 25.9 ps of setup, enough for a
 buffer that gains 0.35 ps at FF for each ps it costs at SS. The ECO still ended at -29.5 ps of
 setup and -6.3 ps of hold. On ``rsp_data[315]`` its hold buffer stood 17 um west of the output
-inverter, in the full row of port registers at the north edge, and the flop's output (85.6 ps)
-and the buffer (59.9 ps) together took about 82 ps more at SS than the flop had taken alone;
-``rsp_data[47]`` kept -6.3 ps. Where the other 15 buffers went was not read. A hold repair of the response bus needs room beside its drivers,
+inverter, in the full row of port registers at the north edge; the flop's output then took
+85.6 ps and the buffer 59.9 ps, and the bit's setup fell from +42.1 to -29.5 ps to mend 6.2 ps of
+hold. ``rsp_data[47]`` kept -6.3 ps. Where the other 15 buffers went was not read. A hold repair of the response bus needs room beside its drivers,
 or delay that costs as much at FF as at SS, such as wire.
 
 What this decided: the derived budgets cannot land without the top closed again on the new
