@@ -229,14 +229,25 @@ buffer that gains 0.35 ps at FF for each ps it costs at SS. The ECO still ended 
 setup and -6.3 ps of hold. On ``rsp_data[315]`` its hold buffer stood 17 um west of the output
 inverter, in the full row of port registers at the north edge; the flop's output then took
 85.6 ps and the buffer 59.9 ps, and the bit's setup fell from +42.1 to -29.5 ps to mend 6.2 ps of
-hold. ``rsp_data[47]`` kept -6.3 ps. Where the other 15 buffers went was not read. A hold repair of the response bus needs room beside its drivers,
-or delay that costs as much at FF as at SS, such as wire.
+hold. ``rsp_data[47]`` kept -6.3 ps. Where the other 15 buffers went was not read. A hold repair
+of the response bus needs room beside its drivers, or delay that costs as much at FF as at SS,
+such as wire.
 
 What this decided: the derived budgets cannot land without the top closed again on the new
 partition's views, which did not fit the session after the partition closed, and the partition's
 closure against them is not yet robust (one of the last two rebuilds met, the other missed on the
 response bus). The budgets, the flow changes and the hooks were taken back (``0a33521``,
-``7bd65a8``); the constraints, flow and both layouts are again those of release 1.0. What the next
-closure needs: the response registers clocked at the reference register at both corners (or the
-``rsp_data`` drivers chosen for the window), the scan input port buffers, and the top's tree
-balanced again on the new views.
+``7bd65a8``); the constraints, flow and both layouts are again those of release 1.0.
+
+What the next closure needs, from these runs:
+
+- the SRAM loop: the column branch of the sum SRAMs' clocks, the tree with no skew on purpose and
+  its evening on the first global routes (``bank-budget-13``, commit ``1dbe65b`` and its hooks in
+  ``301c624``);
+- the scan inputs buffered at their ports (``bank-budget-14``);
+- the response bus's hold under -29 ps: the window is there on every bit (8.4 ps or more), but
+  hold buffers placed in the full north row cost setup several times over (``bank-budget-15``); the
+  drivers need room beside them for delay, or the hold share moved into the top, whose column-add
+  paths from the low bits are short and far from critical, and the figure derived again;
+- the top closed again on the new views, whose own placement and tree moved the unit's input
+  paths' slack by about 47 ps (``top-route-16``), and then a whole ``make signoff`` and ``make release``.
