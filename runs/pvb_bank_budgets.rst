@@ -248,6 +248,7 @@ What the next closure needs, from these runs:
 - the response bus's hold under -29 ps: the window is there on every bit (8.4 ps or more), but
   hold buffers placed in the full north row cost setup several times over (``bank-budget-15``); the
   drivers need room beside them for delay, or the hold share moved into the top, whose column-add
-  paths from the low bits are short and far from critical, and the figure derived again;
+  paths from the low bits ought to be short and far from critical (reasoned, not measured), and
+  the figure derived again;
 - the top closed again on the new views, whose own placement and tree moved the unit's input
   paths' slack by about 47 ps (``top-route-16``), and then a whole ``make signoff`` and ``make release``.
