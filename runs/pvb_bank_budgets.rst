@@ -247,8 +247,9 @@ What the next closure needs, from these runs:
 - the scan inputs buffered at their ports (``bank-budget-14``);
 - the response bus's hold under -29 ps: the window is there on every bit (8.4 ps or more), but
   hold buffers placed in the full north row cost setup several times over (``bank-budget-15``); the
-  drivers need room beside them for delay, or the hold share moved into the top, whose column-add
-  paths from the low bits ought to be short and far from critical (reasoned, not measured), and
-  the figure derived again;
+  drivers need room beside them for delay, or the hold share moved into the top and the figure
+  derived again: in ``flat-timing-4`` the eight ``rsp_data`` pins with the least hold (28.7 to
+  33.0 ps at FF) had 109.7 to 401.1 ps of setup at SS, so delay on the top's side of those paths
+  costs nothing that is short;
 - the top closed again on the new views, whose own placement and tree moved the unit's input
   paths' slack by about 47 ps (``top-route-16``), and then a whole ``make signoff`` and ``make release``.
