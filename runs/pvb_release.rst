@@ -115,6 +115,16 @@ the top's release run; it is the only check that failed, and every figure agreed
 of ``top-signoff-5``. Release 1.0 is therefore declared with the top's release bars failed on
 that row alone, as the release notes say.
 
+Rebuild after the partition budget rebuilds were taken back
+-----------------------------------------------------------
+
+The partition's constraints and flow were changed after the release for the rebuilds against the
+derived budgets and then returned (record ``runs/pvb_bank_budgets.rst``). ``make bank`` and then
+``make top-gds top-routed-picture`` in the development checkout at ``2782bed``, on its build
+folder, rebuilt both levels byte for byte as in the run at ``c07b7b8`` above: the partition's
+``final.def`` and ``final.v``, and the top's ``7_4_eco.def``, ``final.def`` and ``final.v``, with
+every committed picture unchanged. No sign-off run was made on them.
+
 Earlier run at 090c0ef and f9e62c3
 ----------------------------------
 
