@@ -233,23 +233,48 @@ hold. ``rsp_data[47]`` kept -6.3 ps. Where the other 15 buffers went was not rea
 of the response bus needs room beside its drivers, or delay that costs as much at FF as at SS,
 such as wire.
 
+``bank-budget-16`` to ``bank-budget-18`` (scratch, kept on the branch ``partition-budgets-wip``)
+gave the ECO stage a hold repair of the response outputs by wire. Each ``rsp_*`` output short of
+hold on sign-off's extraction got a least wire length, which detailed routing meets with turns,
+and its net and the way back to its register were kept from the buffer repairs:
+
+- ``bank-budget-16``: 5 um for each ps short. Of the 77 bits, the median gained 5.9 ps of hold
+  for 12.2 ps of setup, and two stayed short; a hold buffer that the repair still put ahead of one
+  lengthened net took ``rsp_data[318]`` to -26.9 ps. Check: -26.9 ps setup, -1.1 ps hold.
+- ``bank-budget-17``: 7 um for each ps short, plus 7 um, and the whole way back to the register
+  kept. Check: -0.4 ps of setup on ``rsp_data[255]``, whose routes' neighbours had changed, and
+  +0.3 ps of hold.
+- ``bank-budget-18``: the ECO's setup and hold repairs with 2 ps of setup in hand. The check on
+  sign-off's extraction read +1.3 ps of setup and +0.3 ps of hold with no pin over a limit, and the
+  partition went on to its GDS and views: 30,635 cells, 3.21% hold buffers, 15.1% SLVT. No
+  sign-off run was made on it.
+
+The top was then built on ``bank-budget-18``'s views in the same scratch clone, with its routing
+stage left to fail only on router markers so that its ECO rounds could run (``top-route-17``). Its
+repair after the tree read -78.4 ps, the routes -58.5 ps on the router's extraction, and the ECO
+rounds and their check on sign-off's extraction -58.5 ps of setup and +2.5 ps of hold. The worst
+path again ran from ``gin_tvalid``, into ``u_grid_in.taken_last``: that flop was reached at
+365.9 ps early against the reference register's 447.2 ps late, about 41 ps ahead of it without
+derate, where on the released top the capturing flop had come some 5 ps after it. The ECO rounds
+cannot mend a clock that far off; the top's tree has to bring the unit's port registers to the
+mean again on the new views (sign-off's clock check also holds them within 35.7 ps of it).
+
 What this decided: the derived budgets cannot land without the top closed again on the new
-partition's views, which did not fit the session after the partition closed, and the partition's
-closure against them is not yet robust (one of the last two rebuilds met, the other missed on the
-response bus). The budgets, the flow changes and the hooks were taken back (``0a33521``,
+partition's views. The partition now closes against them with the ECO stage of ``bank-budget-18``
+(on the branch ``partition-budgets-wip``, not on the main line), but the top on two partitions'
+views missed by 40.5 and 58.5 ps, both times on its own input paths under a moved clock. The budgets, the flow changes and the hooks were taken back (``0a33521``,
 ``7bd65a8``); the constraints, flow and both layouts are again those of release 1.0.
 
 What the next closure needs, from these runs:
 
-- the SRAM loop: the column branch of the sum SRAMs' clocks, the tree with no skew on purpose and
-  its evening on the first global routes (``bank-budget-13``, commit ``1dbe65b`` and its hooks in
-  ``301c624``);
-- the scan inputs buffered at their ports (``bank-budget-14``);
-- the response bus's hold under -29 ps: the window is there on every bit (8.4 ps or more), but
-  hold buffers placed in the full north row cost setup several times over (``bank-budget-15``); the
-  drivers need room beside them for delay, or the hold share moved into the top and the figure
-  derived again: in ``flat-timing-4`` the eight ``rsp_data`` pins with the least hold (28.7 to
-  33.0 ps at FF) had 109.7 to 401.1 ps of setup at SS, so delay on the top's side of those paths
-  costs nothing that is short;
-- the top closed again on the new views, whose own placement and tree moved the unit's input
-  paths' slack by about 47 ps (``top-route-16``), and then a whole ``make signoff`` and ``make release``.
+- the partition of ``bank-budget-18`` (branch ``partition-budgets-wip``): the SRAM column clock
+  branch, the tree with no skew on purpose evened out on the first global routes, the scan inputs
+  buffered at their ports, and the ECO stage on sign-off's extraction that lengthens the response
+  outputs short of hold, with its sign-off run still to be made;
+- the top's tree bringing the unit's port registers to the mean arrival again on the new views
+  (``top-route-16`` and ``-17`` missed on ``gin_tvalid`` into ``u_grid_in``), and the top closed;
+- or, in place of the response outputs' lengthening, the hold share moved into the top and the
+  figure derived again: in ``flat-timing-4`` the eight ``rsp_data`` pins with the least hold (28.7
+  to 33.0 ps at FF) had 109.7 to 401.1 ps of setup at SS, so delay on the top's side of those
+  paths costs nothing that is short;
+- then a whole ``make signoff`` and ``make release``.

@@ -101,3 +101,7 @@ bank-signoff-6,pvb_bank,sign-off (stopped after the partition),8.5,0.0,7.2,not r
 top-route-16,pvb,detailed route,-40.5,-62.4,5.2,not read,not read,not kept,64718,21.5,pvb_bank_budgets.rst
 bank-budget-14,pvb_bank,detailed route,-4.1,not read,-5.9,not read,not read,not kept,30635,15.1,pvb_bank_budgets.rst
 bank-budget-15,pvb_bank,ECO on sign-off's extraction,-29.5,-273.3,-6.3,not read,0,not kept,30651,15.1,pvb_bank_budgets.rst
+bank-budget-16,pvb_bank,ECO on sign-off's extraction,-26.9,not read,-1.1,not read,0,not kept,not read,not read,pvb_bank_budgets.rst
+bank-budget-17,pvb_bank,ECO on sign-off's extraction,-0.4,not read,0.3,not read,0,not kept,not read,not read,pvb_bank_budgets.rst
+bank-budget-18,pvb_bank,ECO on sign-off's extraction,1.3,not read,0.3,not read,0,not kept,30635,15.1,pvb_bank_budgets.rst
+top-route-17,pvb,ECO on sign-off's extraction,-58.5,not read,2.5,not read,not read,not kept,63813,14.3,pvb_bank_budgets.rst
