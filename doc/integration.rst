@@ -444,9 +444,9 @@ named.
   inputs of ``flat-timing-3``). The boundary meets timing in flat timing only, so a change to
   either level needs flat timing again. A rebuild of the partition against these figures missed
   by 16.7 ps on its SRAM loop after routing (``bank-budget-2``). Later rebuilds closed the
-  partition against them once (``bank-budget-13``), but the top rebuilt on those views missed by
-  40.5 ps after routing (``top-route-16``), so the partition's constraints keep 400 and 450 ps and
-  the hard block is the released one.
+  partition against them (``bank-budget-13``, and with an ECO stage ``bank-budget-18``), but the
+  top rebuilt on those views missed by 40.5 and 58.5 ps (``top-route-16``, ``-17``), so the
+  partition's constraints keep 400 and 450 ps and the hard block is the released one.
 - Scan: only the shift has been simulated; capture and test patterns have not been run.
 - Figures that rest on the SRAMs' typical-only views are estimates: the SRAM paths, which take a
   10% derate as in sign-off, the unit's timing views, the power and the IR drop.
