@@ -258,6 +258,9 @@ path again ran from ``gin_tvalid``, into ``u_grid_in.taken_last``: that flop was
 derate, where on the released top the capturing flop had come some 5 ps after it. The ECO rounds
 cannot mend a clock that far off; the top's tree has to bring the unit's port registers to the
 mean again on the new views (sign-off's clock check also holds them within 35.7 ps of it).
+``top-route-18`` tried the partition's remedy on the top, its tree evened out by skew on the first
+global routes: the one round took the skew of ``clk`` from 69.6 to 72.6 ps and setup from -71.5 to
+-80.4 ps, and was undone, so the run was stopped and the change not kept.
 
 What this decided: the derived budgets cannot land without the top closed again on the new
 partition's views. The partition now closes against them with the ECO stage of ``bank-budget-18``
