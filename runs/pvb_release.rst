@@ -125,6 +125,19 @@ folder, rebuilt both levels byte for byte as in the run at ``c07b7b8`` above: th
 ``final.def`` and ``final.v``, and the top's ``7_4_eco.def``, ``final.def`` and ``final.v``, with
 every committed picture unchanged. No sign-off run was made on them.
 
+The IR row tried again
+----------------------
+
+``signoff run signoff/pvb.toml -j 8 --only ir --out build/signoff/pvb_ir_retry`` (signoff 1.6d) on
+the release layouts of the run at ``c07b7b8``, in its checkout (``top-ir-2``, 1,776 s)::
+
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.1623 % (at most 2), 15.1 mV at u_bank5 (222.492, 355.59) [open: tool: ...]
+            fail drop/VSS: 2.2804 % (at most 2), 16 mV at u_bank4 (76.188, 355.586) [open: tool: ...]
+
+The figures are those of ``top-signoff-5``; the row stays a ``tool:`` row, with the own analysis
+standing in.
+
 Earlier run at 090c0ef and f9e62c3
 ----------------------------------
 
