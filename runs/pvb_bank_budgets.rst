@@ -260,7 +260,9 @@ cannot mend a clock that far off; the top's tree has to bring the unit's port re
 mean again on the new views (sign-off's clock check also holds them within 35.7 ps of it).
 ``top-route-18`` tried the partition's remedy on the top, its tree evened out by skew on the first
 global routes: the one round took the skew of ``clk`` from 69.6 to 72.6 ps and setup from -71.5 to
--80.4 ps, and was undone, so the run was stopped and the change not kept.
+-80.4 ps, and was undone, so the run was stopped and the change not kept. ``top-route-19`` asked
+the top's tree builder to let the tree wait up to 25 ps for late inputs (its ``-latency_for_inputs``);
+the tree came out byte for byte as before, the later stages with it, and the change was not kept.
 
 What this decided: the derived budgets cannot land without the top closed again on the new
 partition's views. The partition now closes against them with the ECO stage of ``bank-budget-18``

@@ -107,3 +107,4 @@ bank-budget-18,pvb_bank,ECO on sign-off's extraction,1.3,not read,0.3,not read,0
 top-route-17,pvb,ECO on sign-off's extraction,-58.5,not read,2.5,not read,not read,not kept,63813,14.3,pvb_bank_budgets.rst
 top-route-18,pvb,global route (stopped),-71.5,not read,0.4,not read,not routed,not kept,not read,not read,pvb_bank_budgets.rst
 top-ir-2,pvb,IR drop (--only ir),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_release.rst
+top-route-19,pvb,clock tree (unchanged; stopped),not read,not read,not read,not run,not run,not kept,not read,not read,pvb_bank_budgets.rst
