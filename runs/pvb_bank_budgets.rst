@@ -246,8 +246,19 @@ and its net and the way back to its register were kept from the buffer repairs:
   +0.3 ps of hold.
 - ``bank-budget-18``: the ECO's setup and hold repairs with 2 ps of setup in hand. The check on
   sign-off's extraction read +1.3 ps of setup and +0.3 ps of hold with no pin over a limit, and the
-  partition went on to its GDS and views: 30,635 cells, 3.21% hold buffers, 15.1% SLVT. No
-  sign-off run was made on it.
+  partition went on to its GDS and views: 30,635 cells, 3.21% hold buffers, 15.1% SLVT.
+
+The whole sign-off command then ran on ``bank-budget-18``'s layout in the scratch clone
+(``bank-signoff-7``, ``signoff run signoff/pvb_bank.toml -j 14``, without ``--record``)::
+
+    SIGNOFF FAIL pvb_bank (not signed off): 28 passed; failed: record
+    FAIL  record       23 of 24 items passed
+            fail wire_length_um: 3.0845e+05, recorded as 3.0088e+05 (within 6.02e+03)
+
+Every check of the layout passed, among them slack (setup +1.6 ps at SS, hold +7.0 ps at FF),
+electrical (the scan inputs now buffered), clocks, IR, DRC and LVS; 46.8 mW. The one failure is the
+comparison with ``runs/signoff.csv``, which holds the released partition's figures: this is another
+layout, and a run with ``--record``, as ``make signoff`` makes, writes its figures instead.
 
 The top was then built on ``bank-budget-18``'s views in the same scratch clone, with its routing
 stage left to fail only on router markers so that its ECO rounds could run (``top-route-17``). Its
@@ -275,7 +286,8 @@ What the next closure needs, from these runs:
 - the partition of ``bank-budget-18`` (branch ``partition-budgets-wip``): the SRAM column clock
   branch, the tree with no skew on purpose evened out on the first global routes, the scan inputs
   buffered at their ports, and the ECO stage on sign-off's extraction that lengthens the response
-  outputs short of hold, with its sign-off run still to be made;
+  outputs short of hold, whose sign-off run passed every check of the layout
+  (``bank-signoff-7``);
 - the top's tree bringing the unit's port registers to the mean arrival again on the new views
   (``top-route-16`` and ``-17`` missed on ``gin_tvalid`` into ``u_grid_in``), and the top closed;
 - or, in place of the response outputs' lengthening, the hold share moved into the top and the
