@@ -48,3 +48,23 @@ proc repair_routes {rounds setup_margin hold_margin all_gains {slew_margin 0}} {
 proc repair_design_with_case_ports {args} {
   repair_design -case_ports {*}$args
 }
+
+# evens out the standing clock tree on the wires of the last global route
+proc even_clock_tree {args} {
+  repair_clock_tree {*}$args
+}
+
+# nets that the clock tree builder leaves as they are, buffers and all
+proc clock_tree_keeps_nets {nets} {
+  set_cts_config -skip_nets $nets
+}
+
+# clock tree with no skew on purpose, so that repair_clock_tree may even it out later
+proc balanced_clock_tree {args} {
+  clock_tree_synthesis -max_skew 0 {*}$args
+}
+
+# least wire lengths of some nets, in microns, which detailed routing meets with turns of wire
+proc keep_nets_long {nets length} {
+  set_net_routing -min_length $length {*}$nets
+}
