@@ -34,24 +34,46 @@ if {![info exists timing_view]} {
 }
 set_load 10 [all_outputs]
 
-# The top's flops launch the inputs and capture the outputs, so the partition keeps about 290 ps of the
-# period behind its input pins and 240 ps before its output pins.
+# Port budgets, one pair for each port group (partition budgets document, Budgets). Each counts from
+# the clock at the partition's register nearest the mean clock arrival of its flops. Each was
+# derived from the placed top and the clock arrival at the partition's pins: the largest input or
+# output delay that the top's paths to the group's pins need, rounded up to the picosecond, and the
+# smallest that they give for hold, rounded down to the picosecond. Both modes take the same figures.
 set outside [at_mean_arrival clk]
 
-# request bus
-set_input_delay {*}$outside -max 400 [get_ports req_*]
-set_input_delay {*}$outside -min 0 [get_ports req_*]
+#            ports               max   min
+set budgets {
+  input  {req_valid}             376   38
+  input  {req_op*}               241   32
+  input  {req_voxel*}            465   39
+  input  {req_beat*}             406   50
+  input  {req_frac_x*}           170   27
+  input  {req_frac_y*}           182   27
+  input  {req_frac_z*}           176   24
+  input  {req_sel_x*}            153   28
+  input  {req_sel_y*}            158   27
+  input  {req_sel_z*}            170   31
+  input  {req_outside*}          392   29
+  input  {req_data*}             442   19
+  input  {rst_n}                 384   31
+  input  {scan_in*}              358  124
+  output {rsp_valid*}            292 -12
+  output {rsp_sat*}              356    6
+  output {rsp_data*}             511 -29
+  output {scan_out*}             402    8
+}
+foreach {direction ports max min} $budgets {
+  if {$direction eq "input"} {
+    set_input_delay {*}$outside -max $max [get_ports $ports]
+    set_input_delay {*}$outside -min $min [get_ports $ports]
+  } else {
+    set_output_delay {*}$outside -max $max [get_ports $ports]
+    set_output_delay {*}$outside -min $min [get_ports $ports]
+  }
+}
 
-# reset
-set_input_delay {*}$outside -max 400 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-
-# response bus
-set_output_delay {*}$outside -max 450 [get_ports rsp_*]
-set_output_delay {*}$outside -min 0 [get_ports rsp_*]
-
-# scan
-set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# scan_en is held by case analysis in both modes, so no path from it is timed at sign-off and the
+# placed top gives no figure for it. It keeps the specification's request budget, which the layout
+# flow's buffer tree and hold repair read.
+set_input_delay {*}$outside -max 400 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -20,14 +20,89 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
-# partition budgets: the top's port registers launch and capture, so the partition sees
-# 400 ps of input delay and 450 ps of output delay (specification, Timing budgets)
+# partition budgets, one pair for each port group, derived from the placed top (partition budgets
+# document, Budgets); the partition's constraints hold the same figures. scan_en is held by case
+# analysis and keeps the specification's 400 ps.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[timing.port]]
+name = "req_valid"
+input_ns = [0.038, 0.376]
+
+[[timing.port]]
+name = "req_op*"
+input_ns = [0.032, 0.241]
+
+[[timing.port]]
+name = "req_voxel*"
+input_ns = [0.039, 0.465]
+
+[[timing.port]]
+name = "req_beat*"
+input_ns = [0.050, 0.406]
+
+[[timing.port]]
+name = "req_frac_x*"
+input_ns = [0.027, 0.170]
+
+[[timing.port]]
+name = "req_frac_y*"
+input_ns = [0.027, 0.182]
+
+[[timing.port]]
+name = "req_frac_z*"
+input_ns = [0.024, 0.176]
+
+[[timing.port]]
+name = "req_sel_x*"
+input_ns = [0.028, 0.153]
+
+[[timing.port]]
+name = "req_sel_y*"
+input_ns = [0.027, 0.158]
+
+[[timing.port]]
+name = "req_sel_z*"
+input_ns = [0.031, 0.170]
+
+[[timing.port]]
+name = "req_outside*"
+input_ns = [0.029, 0.392]
+
+[[timing.port]]
+name = "req_data*"
+input_ns = [0.019, 0.442]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.031, 0.384]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.124, 0.358]
+
+[[timing.port]]
+name = "rsp_valid*"
+output_ns = [-0.012, 0.292]
+
+[[timing.port]]
+name = "rsp_sat*"
+output_ns = [0.006, 0.356]
+
+[[timing.port]]
+name = "rsp_data*"
+output_ns = [-0.029, 0.511]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.008, 0.402]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.000, 0.400]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -116,8 +116,34 @@ $(eval $(call bank_inputs,route,$(BANK_BUILD)/global_route.odb $(BANK_KIT) $(BAN
 $(BANK_BUILD)/route.odb: $(BANK_BUILD)/route.inputs
 	$(call bank_stage,route)
 
+BANK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+BANK_LEFS := $(BANK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(BANK_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(BANK_PLATFORM)/lef/fakeram_256x128.lef $(BANK_PLATFORM)/lef/fakeram7_256x32.lef
+
+# parasitics of a routed stage from the extraction that sign-off uses
+define bank_extract
+$(eval $(call bank_inputs,extract_$(1),$(BANK_BUILD)/$(1).odb $(BANK_LEFS) flow/extract.tcl))
+$(BANK_BUILD)/$(1).spef: $(BANK_BUILD)/extract_$(1).inputs
+	@mkdir -p $(BANK_LOGS)
+	EXTRACT_LEFS="$(BANK_LEFS)" EXTRACT_DEF=$(BANK_BUILD)/$(1).def EXTRACT_SPEF=$$@ \
+	  $(OPENROAD) -threads 8 -exit -no_splash flow/extract.tcl > $(BANK_LOGS)/extract_$(1).log 2>&1 \
+	  || (tail -30 $(BANK_LOGS)/extract_$(1).log; false)
+endef
+$(eval $(call bank_extract,route))
+$(eval $(call bank_extract,eco))
+
+# ECO on the routed partition, on those parasitics, and the check of the result on the same extraction
+$(eval $(call bank_inputs,eco,$(BANK_BUILD)/route.odb $(BANK_BUILD)/route.spef $(BANK_KIT) $(BANK_REPORTS_TCL) flow/bank/eco.tcl $(BANK_SDC)))
+$(BANK_BUILD)/eco.odb: $(BANK_BUILD)/eco.inputs
+	$(call bank_stage,eco)
+
+$(eval $(call bank_inputs,eco_check,$(BANK_BUILD)/eco.odb $(BANK_BUILD)/eco.spef $(BANK_KIT) $(BANK_REPORTS_TCL) flow/bank/eco_check.tcl $(BANK_SDC)))
+$(BANK_BUILD)/reports/eco_slack.txt: $(BANK_BUILD)/eco_check.inputs
+	$(call bank_stage,eco_check)
+
 # fillers, then the final database, DEF and netlist
-$(eval $(call bank_inputs,finish,$(BANK_BUILD)/route.odb $(BANK_KIT) flow/bank/finish.tcl))
+$(eval $(call bank_inputs,finish,$(BANK_BUILD)/eco.odb $(BANK_BUILD)/reports/eco_slack.txt $(BANK_KIT) flow/bank/finish.tcl))
 $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.def $(BANK_BUILD)/final.v &: $(BANK_BUILD)/finish.inputs
 	$(call bank_stage,finish)
 
@@ -125,10 +151,6 @@ $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.def $(BANK_BUILD)/final.v &: $(BANK_
 # technology file lists the LEFs by absolute path, since KLayout reads them relative to the DEF otherwise.
 # The SRAMs have no layout and stay empty cells.
 KLAYOUT ?= klayout
-BANK_PLATFORM := $(FLOW_HOME)/platforms/asap7
-BANK_LEFS := $(BANK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  $(foreach flavor,L R SL,$(BANK_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-  $(BANK_PLATFORM)/lef/fakeram_256x128.lef $(BANK_PLATFORM)/lef/fakeram7_256x32.lef
 BANK_CELL_GDS := $(foreach flavor,L R SL,$(BANK_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 $(BANK_BUILD)/klayout.lyt: $(BANK_PLATFORM)/KLayout/asap7.lyt
 	@mkdir -p $(@D)

@@ -10,7 +10,9 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 file mkdir $build/reports
 
 # Every port that switches meets a buffer first. Placement leaves a few on logic: an input into a gate
-# (req_valid into its reset gate) or an output whose register feeds logic too (the last flop of a chain).
+# (req_valid into its reset gate), a scan input into the scan pin of its chain's first flop, which
+# sign-off counts as logic (bank-signoff-6, once the scan inputs' minimum delay of 124 ps left them no
+# hold buffer), or an output whose register feeds logic too (the last flop of a chain).
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
@@ -21,7 +23,8 @@ foreach bterm [$block getBTerms] {
   set bare 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![string match {BUF*} [$master getName]] && ![$master isSequential]} {
+    if {[$iterm isInputSignal] && ![string match {BUF*} [$master getName]] && (![$master isSequential]
+        || [[$iterm getMTerm] getName] eq "SI")} {
       set bare 1
     }
   }

@@ -1,6 +1,6 @@
 source flow/bank/kit.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # Every gap in the rows gets a filler of its neighbours' threshold, so that the wells and implants run on;
 # decaps stay out, since cells added after routing can break spacing to the wires.

@@ -33,6 +33,16 @@ timing_report $build/reports/global_route_before.txt
 # this crowded moves the other crossing nets too and undid what the repair had won.
 set hold_margin 5
 global_route -start_incremental
+
+# The tree was balanced on estimated wires. On the global routes its latency grows unevenly: in
+# bank-budget-2 to bank-budget-4 the SRAM clock pins spread from about 8 ps to 13 to 18 ps, and the SRAM
+# read-modify-write loop, which runs from one SRAM to another with some 20 ps to spare, lost that
+# skew. The tree is evened out on these routes first, by skew, before the data paths are repaired.
+# The tree's cells are SLVT (cts.tcl), so SLVT is free for this step alone.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+even_clock_tree -judge_by skew -rounds 3 -more_rounds
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+clock_report $build/reports/global_route_even_clock.txt
 repair_design
 repair_timing -setup -setup_margin 0
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

@@ -49,10 +49,9 @@ cell_report $build/reports/route_cells.txt
 
 save_stage route
 
-# The stage fails on negative slack at any loaded corner or on a router marker, so that the
-# landing checks stop there.
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-if {$setup_slack < 0 || $hold_slack < 0 || [file size $build/reports/route_drc.rpt] > 0} {
-  error "routed timing or wiring missed: setup $setup_slack ps, hold $hold_slack ps, markers in $build/reports/route_drc.rpt"
+# The stage fails on a router marker. Its slack is judged after the ECO stage, on the parasitics of
+# sign-off's extraction (eco.tcl, eco_check.tcl).
+puts [format "route: setup %.1f ps, hold %.1f ps on the router's extraction" [sta::worst_slack -max] [sta::worst_slack -min]]
+if {[file size $build/reports/route_drc.rpt] > 0} {
+  error "routed wiring missed: markers in $build/reports/route_drc.rpt"
 }
