@@ -42,10 +42,11 @@ puts "cts: $partition_pins partition clock pins"
 
 # The limit of 120 ps across the block holds the partition's own 40 ps, and each port register must
 # stand within 5% of the period (35.7 ps) of the mean arrival at every corner. With a bound of 60 ps
-# one port register read 38.7 ps late at FF in sign-off (top-route-8), so the top's tree is held to
-# 40 ps.
+# one port register read 38.7 ps late at FF in sign-off (top-route-8), and with 40 ps, on a partition
+# closed against its derived budgets, the flops behind gin_tvalid came 41 ps ahead of the mean after
+# routing and the routed top missed by 58.5 ps (top-route-17), so the top's tree is held to 30 ps.
 set clock_buffers [lmap size {4 6f 8 12f 16f 24} { expr {"BUFx${size}_ASAP7_75t_SL"} }]
-bounded_clock_tree 40 -apply_ndr none -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
+bounded_clock_tree 30 -apply_ndr none -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
 
 # The trunk, the nets of the tree ahead of the clock gates that drive no flop, gets twice the spacing
 # on M6 and M7. The width stays, since M6 and M7 allow only 32 nm or 160 nm and up, and a rule of twice
