@@ -12,70 +12,135 @@ each port group in flat timing on the final layouts.
 Budgets
 -------
 
-The partition's constraints hold one budget for each group of ports, in both modes (``func`` at
-714 ps and ``shift`` at 10 ns), and its sign-off configuration holds the same figures for the
-port budget check.
+The partition's constraints hold one budget pair for each group of ports, in both modes (``func``
+at 714 ps and ``shift`` at 10 ns), and its sign-off configuration holds the same figures for the
+port budget check. Each maximum is the largest input or output delay that the placed top's paths
+to the group's pins need, and each minimum the smallest that they give for hold, at SS and FF, as
+derived below from the layouts of the release candidate at ``c07b7b8`` (``top-signoff-5``,
+``flat-timing-4``), rounded outwards to the picosecond.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 12 12 36
+   :widths: 22 8 10 10 50
 
    * - Ports
      - Dir
      - Max (ps)
      - Min (ps)
      - Register at the top's end
-   * - ``req_valid``, ``req_op``, ``req_voxel``, ``req_beat``, ``req_frac_*``, ``req_sel_*``,
-       ``req_outside``, ``req_data``
+   * - ``req_valid``
      - in
-     - 400
-     - 0
+     - 376
+     - 38
      - request registers of the bank-column slice (``u_xbar.gen_slice[c].gen_bank[r]``)
+   * - ``req_op``
+     - in
+     - 241
+     - 32
+     - the same
+   * - ``req_voxel``
+     - in
+     - 465
+     - 39
+     - the same
+   * - ``req_beat``
+     - in
+     - 406
+     - 50
+     - the same
+   * - ``req_frac_x``, ``req_frac_y``, ``req_frac_z``
+     - in
+     - 170, 182, 176
+     - 27, 27, 24
+     - the same
+   * - ``req_sel_x``, ``req_sel_y``, ``req_sel_z``
+     - in
+     - 153, 158, 170
+     - 28, 27, 31
+     - the same
+   * - ``req_outside``
+     - in
+     - 392
+     - 29
+     - the same
+   * - ``req_data``
+     - in
+     - 442
+     - 19
+     - the same
    * - ``rst_n``
      - in
-     - 400
-     - 0
+     - 384
+     - 31
      - reset pipeline flop of the slice (``u_xbar.bank_reset_q[c]``)
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_in``
+     - in
+     - 358
+     - 124
+     - pipeline flops beside the south scan pins (``gen_scan_pipe[n].to_bank``)
+   * - ``scan_en``
      - in
      - 400
      - 0
-     - ``scan_en`` from the unit's pin through its buffer tree, ``scan_in`` from the pipeline
-       flops beside the south scan pins (``gen_scan_pipe[n].to_bank``)
-   * - ``rsp_valid``, ``rsp_sat``, ``rsp_data``
+     - the unit's pin through its buffer tree; held by case analysis, no figure derived
+   * - ``rsp_valid``
      - out
-     - 450
-     - 0
-     - column registers of the slice (``u_reduce.gen_column[c]``), ``rsp_data`` through the
-       column add of the north and south banks
+     - 292
+     - -12
+     - column registers of the slice (``u_reduce.gen_column[c]``)
+   * - ``rsp_sat``
+     - out
+     - 356
+     - 6
+     - the same
+   * - ``rsp_data``
+     - out
+     - 511
+     - -29
+     - the same, through the column add of the north and south banks
    * - ``scan_out``
      - out
-     - 450
-     - 0
+     - 402
+     - 8
      - pipeline flops beside the south scan pins (``gen_scan_pipe[n].from_bank``)
 
+A negative minimum on an output asks the partition to hold its output past the reference clock
+by that much more than the hold uncertainty: ``rsp_data`` may change no sooner than 37 ps after
+it at FF. A positive minimum on an input tells the partition that the top's path delivers no
+sooner than that, which spares the request paths the hold buffers that a minimum of 0 put on them.
+
 ``scan_en`` is held constant by case analysis in both modes at both levels, so none of its
-budgets is timed at sign-off. The layout flow leaves it free, for its buffer tree and hold
-repair, and times no setup from it.
+paths is timed at sign-off and flat timing gives no figure for it. It keeps the specification's
+first estimate, 400 and 0 ps, which the layout flow reads for its buffer tree and hold repair;
+the flow leaves ``scan_en`` free and times no setup from it.
+
+The specification (Timing budgets) first set 400 ps for every input and 450 ps for every output,
+from estimates made before any layout. Those figures stood in the constraints of release 1.0
+(``fbe0dae``), and the partition's first closure was made against them.
 
 Reference
 ---------
 
 Each budget counts from the clock at the partition's register nearest the mean clock arrival of
-its own flops, as the sign-off command's helper chooses it at each mode and corner. In
-``bank-signoff-4`` the flops are reached at 196 to 216 ps at SS, 203.9 ps on average, and the
-budgets count from the registers below. The timer takes the late arrival at the reference for an
-input's setup and the early one for an output's setup. Timed alone at SS, the reference is
-reached at 187.3 ps early and 220.6 ps late, so a request bit may reach its pin until 620.6 ps,
-and a response bit must reach its pin by 431.3 ps (714 + 187.3 - 20 - 450).
+its own flops, as the sign-off command's helper chooses it at each mode and corner. On the layout
+of ``bank-budget-18`` (``bank-signoff-7``) the flops are reached at 191.1 ps early to 257.6 ps late
+at SS, 225.5 ps on average over the midpoints (the flow's clock report on sign-off's extraction),
+and the budgets count from the registers below. The timer takes the late arrival at the reference
+for an input's setup and the early one for an output's setup. Timed alone at SS, the reference is
+reached at 207.4 ps early and 243.9 ps late, so a ``req_voxel`` bit may reach its pin until
+708.9 ps (243.9 + 465), and an ``rsp_data`` bit must reach its pin by 390.4 ps
+(714 + 207.4 - 20 - 511).
 
-======  ==================================================  ====================
-Corner  Reference register                                  Mean arrival (ps)
-======  ==================================================  ====================
-SS      ``u_devox.coef_q[20]$_DFF_P_``                      203.9
-TT      ``u_devox.voxel_sums_q[108]$_SDFF_PP0_``            157.6
-FF      ``u_devox.product_shift[0]$_DFF_P_``                133.3
-======  ==================================================  ====================
+======  ==================================================  ==========================
+Corner  Reference register                                  Early, late arrival (ps)
+======  ==================================================  ==========================
+SS      ``u_devox.g_lane[10].vector_sum_q[26]$_DFF_P_``     207.4, 243.9
+TT      ``u_devox.g_lane[10].vector_carry_q[28]$_DFF_P_``   163.1, 190.4
+FF      ``u_devox.g_lane[10].vector_carry_q[1]$_DFF_P_``    140.1, 162.6
+======  ==================================================  ==========================
+
+The derivation below was made on the released layouts, where the partition's flops were reached at
+196 to 216 ps at SS, 203.9 ps on average (``bank-signoff-4``).
 
 The top's own port budgets count the same way from the top's flops, at SS from
 ``u_feat_out.gen_entry[12].entry_q[233]$_DFF_P_`` at 404.8 ps for ``clk`` and
@@ -161,7 +226,7 @@ All figures are at SS, in ps.
      -
      - 22.5
      - 441.0
-     - 400
+     - 442
    * - ``req_voxel``
      - ``u_bank7`` bit 3
      - 262
@@ -171,7 +236,7 @@ All figures are at SS, in ps.
      -
      - 26.9
      - 464.5
-     - 400
+     - 465
    * - ``req_valid``
      - ``u_bank3``
      - 207
@@ -181,7 +246,7 @@ All figures are at SS, in ps.
      -
      - 13.7
      - 375.7
-     - 400
+     - 376
    * - ``req_outside``
      - ``u_bank7``
      - 161
@@ -191,7 +256,7 @@ All figures are at SS, in ps.
      -
      - 5.9
      - 392.0
-     - 400
+     - 392
    * - ``req_beat``
      - ``u_bank7``
      - 268
@@ -201,7 +266,7 @@ All figures are at SS, in ps.
      -
      - 19.3
      - 405.2
-     - 400
+     - 406
    * - ``req_op``, ``req_frac_*``, ``req_sel_*``
      - ``u_bank7`` ``req_op`` bit 0
      - 78
@@ -211,7 +276,7 @@ All figures are at SS, in ps.
      -
      - 10.9
      - 240.9
-     - 400
+     - 241 (``req_op``)
    * - ``rst_n``
      - ``u_bank3``
      - 178
@@ -221,7 +286,7 @@ All figures are at SS, in ps.
      -
      - 20.7
      - 384.0
-     - 400
+     - 384
    * - ``scan_in``
      - ``u_bank0`` bit 0
      - 378
@@ -231,7 +296,7 @@ All figures are at SS, in ps.
      -
      - -5.7
      - 357.3
-     - 400
+     - 358
    * - ``rsp_data``
      - ``u_bank7`` bit 50
      - 113
@@ -241,7 +306,7 @@ All figures are at SS, in ps.
      - 12.0
      - 44.7
      - 510.0
-     - 450
+     - 511
    * - ``rsp_sat``
      - ``u_bank7``
      - 249
@@ -251,7 +316,7 @@ All figures are at SS, in ps.
      - 18.8
      - 46.5
      - 355.2
-     - 450
+     - 356
    * - ``rsp_valid``
      - ``u_bank3``
      - 179
@@ -261,7 +326,7 @@ All figures are at SS, in ps.
      - 6.9
      - 52.2
      - 291.7
-     - 450
+     - 292
    * - ``scan_out``
      - ``u_bank4`` bit 2
      - 463
@@ -271,7 +336,7 @@ All figures are at SS, in ps.
      - 10.6
      - 62.1
      - 401.7
-     - 450
+     - 402
 
 For an output, the fifth column holds the top's whole path from the partition's driver to the
 capturing register's data pin, wire included. The ``rsp_data`` path is the column add, about 13
@@ -279,67 +344,59 @@ cells of carry chain from the partition pin to ``u_reduce.gen_column[c].sum_q``,
 113 um of wire. A negative rest, as on ``scan_in``, means that the partition alone sees that pin
 later than flat timing does.
 
-The specification (Timing budgets) set 400 and 450 ps from estimates of 50 ps of
+The specification (Timing budgets) first set 400 and 450 ps from estimates of 50 ps of
 clock-to-output, 150 ps for 100 um of band wire, 120 ps of skew and 130 ps for the column add.
 On the placed top the skew term is small (-21 to +15 ps), but the request registers stand up to
 268 um from their pins, drive them at 94 to 110 ps and reach them 136 to 333 ps later, and the
-column add takes about 445 ps. The needed figures therefore differ from the budgets as follows.
+column add takes about 445 ps. The needed figures of the boundary table (below, for the layouts
+of ``c07b7b8``) therefore replaced the estimates, each rounded outwards to the picosecond:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 38
+   :widths: 30 16 16 38
 
-   * - Budget
-     - Constraints
-     - Needed
-     - Consequence
-   * - request bus, max
-     - 400
-     - 464.5
-     - 64.5 ps short on ``req_voxel``, 41.0 ps on ``req_data`` and 5.2 ps on ``req_beat``. The
-       partition's request paths keep 93.2 ps alone on ``req_voxel``, so the boundary still
-       closes in flat timing, with 31.0 ps.
-   * - response bus, max
-     - 450
-     - 510.0
-     - 60 ps short on ``rsp_data``. The partition's response paths keep 59.4 ps alone, and flat
-       timing leaves 39.8 ps.
-   * - response bus, min
-     - 0
-     - -28.2
-     - The top needs ``rsp_data`` held 28.2 ps longer than the budget asks (``rsp_valid``
-       11.2 ps). The partition holds 51.1 ps alone, and flat timing leaves 28.7 ps at FF.
-   * - reset, scan in, scan out, max
-     - 400, 400, 450
-     - 384.0, 357.3, 401.7
-     - covered
+   * - Group
+     - Needed (ps)
+     - Budget (ps)
+     - Against the first estimate
+   * - ``req_voxel``, ``req_data``, ``req_beat``, max
+     - 464.5, 441.0, 405.2
+     - 465, 442, 406
+     - 65, 42 and 6 ps more than 400
+   * - ``rsp_data``, max and min
+     - 510.0, -28.2
+     - 511, -29
+     - 61 ps more than 450, and held 29 ps longer than a minimum of 0 asks
+   * - ``rsp_valid``, min
+     - -11.2
+     - -12
+     - held 12 ps longer
+   * - the other groups, max
+     - 152.6 to 401.7
+     - 153 to 402
+     - less than 400 or 450
    * - every input, min
-     - 0
-     - 19.8 or more
-     - covered, with margin at FF
+     - 19.8 to 124.1
+     - 19 to 124
+     - more than 0: the top delivers no sooner
 
-The boundary is therefore closed by flat timing across both levels, and not by the partition's
-budgets alone. A partition rebuilt against these constraints must be timed flat again.
+The needed figure is the budget that gives the partition, timed alone, the slack that the worst
+pin of the group has in flat timing. A partition closed against its budgets therefore closes the
+boundary in flat timing too, as long as the top's share of each path stays as it was when the
+figures were taken; the flat timing of the final layouts below checks that.
 
-The partition has been rebuilt thirteen times against the needed figures (``bank-budget-1`` to
-``bank-budget-14``, record ``runs/pvb_bank_budgets.rst``). The budgets themselves were never the
-partition's limit; what failed was, first, the sum SRAMs' read-modify-write loop inside it, from
-one SRAM through the add into another, whose slack turns on how much clock path the two SRAMs
-share and on how the tree comes out on the routed wires, and then the window that ``rsp_data``
-keeps between setup at SS under 511 ps and hold at FF under -29 ps, which turns on how far its
-response registers are clocked from the reference register. With a clock branch of its own for
-each logic column's four SRAMs, a tree with no skew on purpose and the tree evened out on the
-first global routes, the partition met the routed stage's check once (``bank-budget-13``, +6.3 ps
-of setup and +7.2 ps of hold, with every group's budget to the picosecond). The top rebuilt on
-that partition's views then missed by 40.5 ps after routing: its clock tree came out 57 ps longer,
-and the paths from the unit's own input pins took the derates of the whole tree. A further
-rebuild of the partition, with the port buffers that its sign-off asked for on ``scan_in``, missed
-again on the ``rsp_data`` window (-4.1 ps of setup, -5.9 ps of hold; ``bank-budget-14``).
-
-The constraints therefore keep 400 and 450 ps, the partition and the top stay as released, and
-the difference between the constraints and the needed figures stays open. Closing it needs the
-partition closed against the needed figures with its response registers clocked at the reference
-at both corners, and then the top closed again on the new views.
+The partition was closed against these budgets in ``bank-budget-18`` (record
+``runs/pvb_bank_budgets.rst``), after seventeen rebuilds. The budgets themselves were never the
+limit: the port paths kept slack in every one of them. What failed first was the sum SRAMs'
+read-modify-write loop inside the partition, from one SRAM through the add into another, whose
+slack turns on how much clock path the two SRAMs share and on how the tree comes out on the routed
+wires; then the window that ``rsp_data`` keeps between setup at SS under 511 ps and hold at FF
+under -29 ps. The flow now gives the sum SRAMs a clock branch of their own (one buffer for each
+logic column's four SRAMs), builds the tree with no skew on purpose and evens it out on the first
+global routes, buffers the scan inputs at their ports, and ends in an ECO stage on sign-off's
+extraction that lengthens the response outputs short of hold and repairs the rest. The top, rebuilt
+on the new views, kept its own input paths only once its tree was held to 30 ps of skew
+(``top-route-20``).
 
 Flat timing of the boundary
 ---------------------------

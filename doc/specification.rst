@@ -478,7 +478,11 @@ earlier, so the enable still has about 470 ps before the gate's next edge, and n
 clocked off the balanced latency. The top's boundary flops are balanced to the partitions'
 port registers at the latency that the partition's timing view gives. Inside a partition a
 tree from the pin serves the flops and the nine SRAM clock pins, with leaf gates on lane
-groups. Trunks use M6 and M7 at the top and M4 and M5 in the partition, with double width
+groups. The eight sum SRAMs hang on a branch of their own, built before the tree: a buffer
+beside each SRAM's clock pin, and one buffer for each logic column's four SRAMs, at equal
+distance from them, since their read-modify-write loop runs between the SRAMs of one column
+and needs their clock paths shared as far as they can be. Trunks use M6 and M7 at the top and
+M4 and M5 in the partition, with double width
 and double spacing.
 
 .. list-table::
@@ -578,10 +582,12 @@ Timing budgets
      - 5%, and 10% on the SRAMs
    * - SRAM clock to output, setup, hold (typical view)
      - 218, 50, 50 ps
-   * - partition input delay, from the top's flop
-     - 400 ps, leaving 294 ps inside
-   * - partition output delay, to the top's flop
-     - 450 ps, leaving 244 ps inside
+   * - partition input delays, from the top's flop
+     - one pair for each port group, derived from the placed top: 153 to 465 ps (first
+       estimated at 400 ps)
+   * - partition output delays, to the top's flop
+     - one pair for each port group, derived from the placed top: 292 to 511 ps, holds down to
+       -29 ps (first estimated at 450 ps)
    * - top input and output delays
      - 300 ps on ``pt0`` and ``pt1``, 285 ps on ``ft``, 380 ps on ``gout`` and ``gin``,
        800 ps on AHB-Lite (the returning ready of a stream has its stream's budget)
@@ -608,6 +614,13 @@ margin. The output path holds the same wire and skew allowance and the column ad
 north and south lanes (about 130 ps), about 430 ps, rounded up to 450 ps. Inside, the port
 register needs only its setup or clock to output and at most 15 um of wire, about 80 ps,
 so 294 and 244 ps leave room for the partition's own clock skew and OCV.
+
+These were estimates made before any layout. On the placed top the request registers stand up
+to 268 um from their pins and the column add takes about 445 ps, while the skew term is small,
+so three request groups and the response data need more than the estimates and the other groups
+less. The Polegate-PVB partition budgets document derives one budget pair for each port group
+from the placed top and the clock arrival at the partition's pins, and the partition's
+constraints hold those figures.
 
 Main sizes and margins
 ----------------------
