@@ -275,23 +275,26 @@ global routes: the one round took the skew of ``clk`` from 69.6 to 72.6 ps and s
 the top's tree builder to let the tree wait up to 25 ps for late inputs (its ``-latency_for_inputs``);
 the tree came out byte for byte as before, the later stages with it, and the change was not kept.
 
+``top-route-20`` held the top's tree to 30 ps of skew in place of 40 ps, the bound that had been
+set from a port register seen 38.7 ps late in ``top-route-8``. The repair after the tree read
+-19.4 ps, the global routes +8.6 ps of setup and +7.9 ps of hold, and the routed stage's check, on
+the router's extraction, +7.7 ps and +7.2 ps, so the released routing stage would have passed it.
+The ECO rounds and their check on sign-off's extraction read +12.2 ps of setup and +3.4 ps of hold
+with no pin over a limit. The top's flops were reached at 383.4 ps early to 479.3 ps late at SS,
+36.9 ps apart over their midpoints, the partitions' clock pins within 4.3 ps; 64,218 cells, 4.65%
+hold buffers, 15.0% SLVT. This run and ``bank-budget-18`` were taken to the main line
+(``a434c89``, ``abce095``, hooks in ``f4ddfa8``); the top's routing stage keeps its check on slack.
+
 What this decided: the derived budgets cannot land without the top closed again on the new
-partition's views. The partition now closes against them with the ECO stage of ``bank-budget-18``
-(on the branch ``partition-budgets-wip``, not on the main line), but the top on two partitions'
-views missed by 40.5 and 58.5 ps, both times on its own input paths under a moved clock. The budgets, the flow changes and the hooks were taken back (``0a33521``,
-``7bd65a8``); the constraints, flow and both layouts are again those of release 1.0.
+partition's views. The partition closes against them with the ECO stage of ``bank-budget-18``,
+and the top on its views closes once its tree is held to 30 ps (``top-route-20``); both are on the
+main line from ``abce095``. Before that, the top on two partitions' views had missed by 40.5 and
+58.5 ps, both times on its own input paths under a moved clock. The budgets, the flow changes and the hooks were taken back (``0a33521``,
+``7bd65a8``), and landed again, with the changes below, once both levels closed (``f4ddfa8``,
+``a434c89``, ``abce095``).
 
-What the next closure needs, from these runs:
-
-- the partition of ``bank-budget-18`` (branch ``partition-budgets-wip``): the SRAM column clock
-  branch, the tree with no skew on purpose evened out on the first global routes, the scan inputs
-  buffered at their ports, and the ECO stage on sign-off's extraction that lengthens the response
-  outputs short of hold, whose sign-off run passed every check of the layout
-  (``bank-signoff-7``);
-- the top's tree bringing the unit's port registers to the mean arrival again on the new views
-  (``top-route-16`` and ``-17`` missed on ``gin_tvalid`` into ``u_grid_in``), and the top closed;
-- or, in place of the response outputs' lengthening, the hold share moved into the top and the
-  figure derived again: in ``flat-timing-4`` the eight ``rsp_data`` pins with the least hold (28.7
-  to 33.0 ps at FF) had 109.7 to 401.1 ps of setup at SS, so delay on the top's side of those
-  paths costs nothing that is short;
-- then a whole ``make signoff`` and ``make release``.
+What is left, from these runs: the top's whole sign-off on the layout of ``top-route-20``, flat timing and the boundary table on the new layouts, and then a
+whole ``make signoff`` and ``make release`` at one commit. Two ideas were not needed and were not
+tried: moving the response bus's hold share into the top (in ``flat-timing-4`` the eight
+``rsp_data`` pins with the least hold, 28.7 to 33.0 ps at FF, had 109.7 to 401.1 ps of setup at
+SS), and room left beside the response drivers for hold buffers.
