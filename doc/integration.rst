@@ -443,10 +443,11 @@ named.
   and a hold budget of -28.2 ps on ``rsp_data`` against 0 (partition budgets document, on the
   inputs of ``flat-timing-3``). The boundary meets timing in flat timing only, so a change to
   either level needs flat timing again. A rebuild of the partition against these figures missed
-  by 16.7 ps on its SRAM loop after routing (``bank-budget-2``). Later rebuilds closed the
-  partition against them (``bank-budget-13``, and with an ECO stage ``bank-budget-18``), but the
-  top rebuilt on those views missed by 40.5 and 58.5 ps (``top-route-16``, ``-17``), so the
-  partition's constraints keep 400 and 450 ps and the hard block is the released one.
+  by 16.7 ps on its SRAM loop after routing (``bank-budget-2``). After release 1.0 the main
+  line's partition constraints hold the derived budgets, and both levels close against them
+  (``bank-budget-18``, ``top-route-20``, record ``runs/pvb_bank_budgets.rst``); until a whole
+  ``make signoff`` and release on them, the hard block handed over is release 1.0's, with 400 and
+  450 ps.
 - Scan: only the shift has been simulated; capture and test patterns have not been run.
 - Figures that rest on the SRAMs' typical-only views are estimates: the SRAM paths, which take a
   10% derate as in sign-off, the unit's timing views, the power and the IR drop.

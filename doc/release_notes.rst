@@ -61,10 +61,10 @@ Open items
   larger than the figures that the partition's constraints use (partition budgets document); the
   boundary meets timing in flat timing because the partition has slack of its own. A rebuild of
   the partition against the derived figures missed by 16.7 ps after routing on its SRAM loop
-  (``bank-budget-2``), so the constraints were not changed. After the release, later rebuilds
-  closed the partition against them (``bank-budget-13``, ``bank-budget-18``), but the top rebuilt
-  on those views missed by 40.5 and 58.5 ps (``top-route-16``, ``-17``), and the main line keeps
-  the constraints and flow of this release (record ``runs/pvb_bank_budgets.rst``).
+  (``bank-budget-2``), so the constraints were not changed. After the release, the main
+  line's partition constraints took the derived budgets, and both levels close against them
+  (``bank-budget-18``, ``top-route-20``, record ``runs/pvb_bank_budgets.rst``); they are not part
+  of this release.
 - The top's release bars: ``signoff run --release`` at the top (``top-release-1``) ends SIGNOFF
   FAIL, since the release bars allow nothing open and the IR row above is open. Every other
   check passed and every figure agreed with the record.
