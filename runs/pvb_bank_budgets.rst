@@ -293,8 +293,56 @@ main line from ``abce095``. Before that, the top on two partitions' views had mi
 ``7bd65a8``), and landed again, with the changes below, once both levels closed (``f4ddfa8``,
 ``a434c89``, ``abce095``).
 
-What is left, from these runs: the top's whole sign-off on the layout of ``top-route-20``, flat timing and the boundary table on the new layouts, and then a
-whole ``make signoff`` and ``make release`` at one commit. Two ideas were not needed and were not
-tried: moving the response bus's hold share into the top (in ``flat-timing-4`` the eight
-``rsp_data`` pins with the least hold, 28.7 to 33.0 ps at FF, had 109.7 to 401.1 ps of setup at
-SS), and room left beside the response drivers for hold buffers.
+Sign-off of the main line's layouts
+-----------------------------------
+
+In the scratch checkout that built ``bank-budget-18`` and ``top-route-20``, whose layouts the main
+line at ``abce095`` rebuilt byte for byte (both levels' ``final.def`` and ``final.v``, the top's
+``7_4_eco.def``), the sign-off command and the own checks ran one at a time, not as a ``make
+signoff``.
+
+``top-signoff-6`` (``signoff run signoff/pvb.toml -j 14 --record``, 98 minutes)::
+
+    SIGNOFF FAIL pvb (not signed off): 27 passed; failed: levels; open: ir
+    FAIL  levels       0 of 1 items passed
+            fail pvb_bank: build/signoff/pvb_bank_b18/report.json says FAIL
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.1627 % (at most 2) ... [open: tool: ...]
+            fail drop/VSS: 2.2821 % (at most 2) ... [open: tool: ...]
+
+Setup +14.0 ps at SS, hold +3.4 ps at FF, 397.8 mW; slack, electrical, clocks, DRC, LVS, routing,
+equivalence, mutants and coverage passed. The levels check read the partition's verdict from
+``bank-signoff-7``, which was run without ``--record`` and so failed on its comparison with the
+released record; ``make signoff`` runs the partition with ``--record``.
+
+The own checks (``make`` targets, in that checkout):
+
+==================  =======================================================================
+Check               Result
+==================  =======================================================================
+flat-timing         ``flat-timing-5``: setup +2.4 ps at SS (the SRAM loop in ``u_bank2``), hold
+                    +3.4 ps at FF, no violator in any mode or corner
+boundary-table      every group met, 14.9 ps of setup and 17.2 ps of hold at the least (both
+                    ``rsp_data``); the new top's needed figures exceed the budgets on eleven
+                    groups (partition budgets document)
+idle-power          ``idle-power-4``: 7.636 mW against 90.228 mW, 8.46%
+ir-levels           the top's own analysis 0.75% and 1.04%; with the partition's 0.29%, 1.04%
+                    and 1.33%
+slvt-final          15.1% and 15.0%
+floorplan-final     passed
+scan-final          4 and 40 chains, none failed
+clock-record        ``clock-report-4``: every pin agrees with flat timing within 0.5 ps; skew
+                    41.5 ps across the block and 32.6 ps at most within a partition at SS,
+                    latest derated insertion 479.3 ps; hold buffers 4.65% of the top's cell
+                    area and 3.21% of the partition's (the generated report itself is not
+                    committed: runs/clock_report.rst stays release 1.0's)
+gate-four-state     passed (3 runs, no control output unknown after the resets)
+==================  =======================================================================
+
+What is left: a whole ``make signoff``
+and ``make release`` at one commit of the main line; and, since the top that now stands over the
+partition needs more than the budgets on eleven groups, another round of derivation and closure
+if the budgets are to match the final top and not only the released one. Two ideas were not
+needed and were not tried: moving the response bus's hold share into the top (in
+``flat-timing-4`` the eight ``rsp_data`` pins with the least hold, 28.7 to 33.0 ps at FF, had
+109.7 to 401.1 ps of setup at SS), and room left beside the response drivers for hold buffers.

@@ -110,3 +110,7 @@ top-ir-2,pvb,IR drop (--only ir),not read,not read,not read,not run,not run,not 
 top-route-19,pvb,clock tree (unchanged; stopped),not read,not read,not read,not run,not run,not kept,not read,not read,pvb_bank_budgets.rst
 bank-signoff-7,pvb_bank,sign-off (scratch; record not written),1.6,0.0,7.0,not run,0,not kept,30635,15.1,pvb_bank_budgets.rst
 top-route-20,pvb,ECO on sign-off's extraction,12.2,not read,3.4,not read,0,not kept,64218,15.0,pvb_bank_budgets.rst
+top-signoff-6,pvb,sign-off (scratch),14.0,0.0,3.4,0,0,not kept,64218,15.0,pvb_bank_budgets.rst
+flat-timing-5,pvb,flat timing (scratch),2.4,0.0,3.4,not run,not run,not kept,not kept,not kept,pvb_bank_budgets.rst
+idle-power-4,pvb,idle power (scratch),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_bank_budgets.rst
+clock-report-4,pvb,clock report (scratch),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_bank_budgets.rst
