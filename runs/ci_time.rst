@@ -114,3 +114,11 @@ The landing check of commit c07b7b8, which carries the closure's flow changes (t
 stage after routing, the crossing nets' routing rule and the partition's wider supply pins; the
 top's ECO rounds are not in ``make ci``), ran ``.ci/run`` on the CI machine and passed in 1,676
 s, 27 minutes 56 seconds. Only that total was kept; its steps were not timed one by one.
+
+Clean clone of e33cc2c
+----------------------
+
+``make ci`` in a clean clone of ``e33cc2c`` with an empty ``build/`` (the partition's flow now ends
+in its ECO stage and check, the top's tree is held to 30 ps): ``15 passed, 0 failed in 1656 s``,
+27 minutes 37 seconds of wall time on this machine. ``ci-flow-bank`` took 316 s and
+``ci-flow-top`` 587 s.
