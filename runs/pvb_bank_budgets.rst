@@ -339,10 +339,12 @@ clock-record        ``clock-report-4``: every pin agrees with flat timing within
 gate-four-state     passed (3 runs, no control output unknown after the resets)
 ==================  =======================================================================
 
-What is left: a whole ``make signoff``
-and ``make release`` at one commit of the main line; and, since the top that now stands over the
+What was left then, a whole ``make signoff`` and ``make release`` at one commit of the main line,
+was run from a clean checkout of ``9583713`` (``runs/pvb_release.rst``): it rebuilt both layouts
+byte for byte as above, read the same figures (``bank-signoff-8``, ``top-signoff-7``,
+``flat-timing-6``) and gave release 1.0. Still left: since the top that now stands over the
 partition needs more than the budgets on eleven groups, another round of derivation and closure
-if the budgets are to match the final top and not only the released one. Two ideas were not
+if the budgets are to match the final top and not only the one they were derived from. Two ideas were not
 needed and were not tried: moving the response bus's hold share into the top (in
 ``flat-timing-4`` the eight ``rsp_data`` pins with the least hold, 28.7 to 33.0 ps at FF, had
 109.7 to 401.1 ps of setup at SS), and room left beside the response drivers for hold buffers.

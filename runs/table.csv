@@ -114,3 +114,10 @@ top-signoff-6,pvb,sign-off (scratch),14.0,0.0,3.4,0,0,not kept,64218,15.0,pvb_ba
 flat-timing-5,pvb,flat timing (scratch),2.4,0.0,3.4,not run,not run,not kept,not kept,not kept,pvb_bank_budgets.rst
 idle-power-4,pvb,idle power (scratch),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_bank_budgets.rst
 clock-report-4,pvb,clock report (scratch),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_bank_budgets.rst
+bank-signoff-8,pvb_bank,sign-off (release run),1.6,0.0,7.0,not run,0,not kept,30635,15.1,pvb_release.rst
+top-signoff-7,pvb,sign-off (release run),14.0,0.0,3.4,0,0,not kept,64218,15.0,pvb_release.rst
+flat-timing-6,pvb,flat timing (release run),2.4,0.0,3.4,not run,not run,not kept,not kept,not kept,pvb_release.rst
+clock-report-5,pvb,clock report (release run),not read,not read,not read,not run,not run,not kept,not kept,not kept,clock_report.rst
+idle-power-5,pvb,idle power (release run),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_release.rst
+bank-release-3,pvb_bank,release bars (release run),1.6,0.0,7.0,not run,0,not kept,30635,15.1,pvb_release.rst
+top-release-2,pvb,release bars (release run),14.0,0.0,3.4,0,0,not kept,64218,15.0,pvb_release.rst
