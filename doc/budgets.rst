@@ -16,8 +16,8 @@ The partition's constraints hold one budget pair for each group of ports, in bot
 at 714 ps and ``shift`` at 10 ns), and its sign-off configuration holds the same figures for the
 port budget check. Each maximum is the largest input or output delay that the placed top's paths
 to the group's pins need, and each minimum the smallest that they give for hold, at SS and FF, as
-derived below from the layouts of the release candidate at ``c07b7b8`` (``top-signoff-5``,
-``flat-timing-4``), rounded outwards to the picosecond.
+derived below from the layouts of an earlier declaration of release 1.0, built at ``c07b7b8``
+(``top-signoff-5``, ``flat-timing-4``), rounded outwards to the picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -115,15 +115,16 @@ first estimate, 400 and 0 ps, which the layout flow reads for its buffer tree an
 the flow leaves ``scan_en`` free and times no setup from it.
 
 The specification (Timing budgets) first set 400 ps for every input and 450 ps for every output,
-from estimates made before any layout. Those figures stood in the constraints of release 1.0
-(``fbe0dae``), and the partition's first closure was made against them.
+from estimates made before any layout. Those figures stood in the constraints of the earlier
+declaration of release 1.0 (``fbe0dae``, since withdrawn), and the partition's first closure was
+made against them.
 
 Reference
 ---------
 
 Each budget counts from the clock at the partition's register nearest the mean clock arrival of
 its own flops, as the sign-off command's helper chooses it at each mode and corner. On the layout
-of ``bank-budget-18`` (``bank-signoff-7``) the flops are reached at 191.1 ps early to 257.6 ps late
+of ``bank-budget-18`` (``bank-signoff-8``) the flops are reached at 191.1 ps early to 257.6 ps late
 at SS, 225.5 ps on average over the midpoints (the flow's clock report on sign-off's extraction),
 and the budgets count from the registers below. The timer takes the late arrival at the reference
 for an input's setup and the early one for an output's setup. Timed alone at SS, the reference is
@@ -139,12 +140,15 @@ TT      ``u_devox.g_lane[10].vector_carry_q[28]$_DFF_P_``   163.1, 190.4
 FF      ``u_devox.g_lane[10].vector_carry_q[1]$_DFF_P_``    140.1, 162.6
 ======  ==================================================  ==========================
 
-The derivation below was made on the released layouts, where the partition's flops were reached at
+The derivation below was made on the layouts of the earlier declaration, where the partition's flops were reached at
 196 to 216 ps at SS, 203.9 ps on average (``bank-signoff-4``).
 
-The top's own port budgets count the same way from the top's flops, at SS from
-``u_feat_out.gen_entry[12].entry_q[233]$_DFF_P_`` at 404.8 ps for ``clk`` and
-``u_ahb_regs.origin_y[5]$_DFFE_PP_`` at 179.2 ps for ``hclk`` (``top-signoff-4``).
+The top's own port budgets count the same way from the top's flops. On the top of release 1.0 they
+count at SS from ``u_feat_out.gen_entry[4].entry_q[237]$_DFF_P_`` for ``clk``, against a mean
+arrival of 429.3 ps, and from ``u_ahb_regs.count_pts0[21]$_DFFE_PP_`` for ``hclk``, against
+227.2 ps (``top-signoff-7``). On the top that the budgets were derived from they counted from
+``u_feat_out.gen_entry[12].entry_q[233]$_DFF_P_`` at 404.8 ps and ``u_ahb_regs.origin_y[5]$_DFFE_PP_``
+at 179.2 ps (``top-signoff-4``).
 
 Clock arrival at the partition pins
 -----------------------------------
@@ -404,12 +408,12 @@ Flat timing of the boundary
 ``make boundary-table`` times every partition pin in sessions of its own on the same inputs as
 ``make flat-timing``, and prints, for each port group, the worst pin over the eight instances:
 setup at SS and hold at FF in flat timing, the partition's worst slack in its own sign-off run on
-the same pins, and the needed budget. The tables below are its output for ``flat-timing-5``, on the
-main line's layouts closed against the budgets above (the top of ``top-signoff-6`` with that
-run's parasitics and resolved constraints, and the partition of ``bank-signoff-7``, built in a
-scratch checkout byte for byte as the main line builds them), copied from the file that
-flow/flat/boundary_table.py writes. ``scan_en`` is held in both modes, so no path through it is
-timed. The last table gives the derated arrival at the partition's reference register in each
+the same pins, and the needed budget. The tables below are its output for ``flat-timing-6``, in the
+release run of release 1.0, on the layouts closed against the budgets above (the top of
+``top-signoff-7`` with that run's parasitics and resolved constraints, and the partition of
+``bank-signoff-8``), copied from the file that flow/flat/boundary_table.py writes. The same
+layouts, built before in a scratch checkout, gave the same table (``flat-timing-5``). ``scan_en``
+is held in both modes, so no path through it is timed. The last table gives the derated arrival at the partition's reference register in each
 instance.
 
 Every group meets in flat timing, setup by 14.9 ps or more at SS and hold by 17.2 ps or more at FF,
@@ -420,10 +424,10 @@ paths into eleven groups grew past their budgets: the maximum of ``req_outside``
 against 406), ``req_valid`` (435.2 against 376), ``rsp_data`` (531.5 against 511), ``rsp_valid``
 (308.6 against 292), ``req_voxel`` (479.9 against 465), ``req_sel_y`` and ``req_sel_x`` (by 12.1
 and 3.4 ps), and the minimum of ``rsp_data`` (-32.7 against -29 ps), ``rsp_sat`` (-3.3 against 6)
-and ``scan_in`` (120.0 against 124). The boundary closes there because the partition keeps slack of its own beyond its
-budgets on those pins (the ``alone`` column). The budgets are therefore exactly those derived from
-the released top, and not yet those of the top that now stands over them; a further round of
-derivation and closure is needed to bring the two together.
+and ``scan_in`` (120.0 against 124). The boundary closes there because the partition keeps slack
+of its own beyond its budgets on those pins (the ``alone`` column). The budgets are therefore
+exactly those derived from the top of the earlier declaration, and not yet those of the top of
+release 1.0; a further round of derivation and closure is needed to bring the two together.
 
 .. generated by flow/flat/boundary_table.py (make boundary-table)
 

@@ -10,10 +10,10 @@ Polegate-PVB interface document, and the budgets between the unit's two levels i
 Polegate-PVB partition budgets document. The views of the hardened unit and the command that
 builds them are given under Views.
 
-Figures below name the run that made them. They come from the release candidate, the partition
-of ``bank-signoff-4`` and the top of ``top-signoff-4``, unless an earlier run is named. The
-release run, one ``make signoff`` at ``c07b7b8`` (``bank-signoff-5``, ``top-signoff-5``,
-``flat-timing-4``), rebuilt both layouts byte for byte as those and read the same figures.
+Figures below name the run that made them. They come from the release run of release 1.0, one
+``make signoff`` from a clean checkout of ``9583713`` (the partition of ``bank-signoff-8``, the top
+of ``top-signoff-7``, flat timing ``flat-timing-6``), and the views that ``make views`` built from
+its layouts, unless another run is named.
 
 Pins
 ----
@@ -21,7 +21,7 @@ Pins
 Every signal pin stands on the die edge. Within each group the pins follow the order of their
 names, bits in ascending order, from the south or west end, and where two layers are given they
 alternate from pin to pin, starting with the first. Positions are in um from the die's south-west
-corner, on the layout of ``top-signoff-4``.
+corner, on the layout of ``top-signoff-7``.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ Inside the unit the eight partitions stand in two rows of four, ``u_bank0`` to `
 y 10.26 um in R0 and ``u_bank4`` to ``u_bank7`` at y 260.55 um in MX, from x 10.032 um on a
 145.92 um step, so that every partition's pin edge faces the band of top logic between the rows.
 Every partition pin is on that edge, on M5, at the positions below on the layout of
-``bank-signoff-4``.
+``bank-signoff-8``.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +152,12 @@ The unit's port budgets count from the clock at its own register nearest the mea
 of its flops, not from its clock pin. To meet them, the cluster's tree must reach its own flops
 that exchange data with the unit that much later than the unit's ``clk`` or ``hclk`` pin, at the
 corner at which the cluster closes its timing. The timing views (Views) carry this latency as
-the least and greatest clock tree path of each clock pin. The figures below are the arrivals at
-the top's flops without derate, midway between early and late, from ``top-signoff-4``.
+the least and greatest clock tree path from each clock pin, in tables over the input transition.
+The table below gives them for a rising edge of 20 ps at the pin, from the views of the release
+run, and the mean arrival at the unit's flops that the budgets count from, as ``top-signoff-7``
+measured it. The views count from the pin itself, since they are written without the input
+drivers, while the mean arrival counts from the input of the BUFx4 that the constraints drive the
+pin with, so it holds that buffer's delay as well.
 
 .. list-table::
    :header-rows: 1
@@ -163,42 +167,42 @@ the top's flops without derate, midway between early and late, from ``top-signof
      - Corner
      - Least (ps)
      - Greatest (ps)
-     - Mean, the budgets' reference (ps)
+     - Mean arrival, the budgets' reference (ps)
    * - ``clk``
      - SS
-     - 380.4
-     - 438.7
-     - 404.8
+     - 393.9
+     - 451.5
+     - 429.3
    * - ``clk``
      - TT
-     - 301.8
-     - 352.4
-     - 321.5
+     - 319.7
+     - 363.2
+     - 343.2
    * - ``clk``
      - FF
-     - 258.0
-     - 308.5
-     - 277.7
+     - 280.4
+     - 319.3
+     - 298.4
    * - ``hclk``
      - SS
-     - 177.7
-     - 188.5
-     - 179.2
+     - 193.6
+     - 211.0
+     - 227.2
    * - ``hclk``
      - TT
-     - 141.1
-     - 144.4
-     - 142.5
+     - 164.2
+     - 174.5
+     - 181.9
    * - ``hclk``
      - FF
-     - 117.6
-     - 126.4
-     - 124.2
+     - 146.4
+     - 155.4
+     - 158.5
 
-The partitions' flops are reached at 398.4 to 427.8 ps at SS and their SRAM clock pins at 400.5
-to 419.6 ps, within the spread of the top's flops, and the latest derated arrival is 468.1 ps,
-against the unit's limit of 650 ps (the clock record of ``flat-timing-3``). ``clk`` and ``hclk`` need no balance
-between them.
+The partitions' flops are reached at 406.1 to 443.0 ps at SS without derate and their SRAM clock pins
+at 408.1 to 441.5 ps, within the spread of the top's flops (410.7 to 447.6 ps), and the latest
+derated arrival is 479.3 ps, against the unit's limit of 650 ps (``clock-report-5``). ``clk`` and
+``hclk`` need no balance between them.
 
 Port timing
 -----------
@@ -265,7 +269,7 @@ each point on the M9 strap of its rail.
 
 The two rails' points are 25 um apart on each axis. signoff/pvb_bumps.toml lists every point,
 and flow/top/bumps.py writes it from the top's DEF. The unit draws 397.8 mW at TT
-(``top-signoff-4``), 374.5 mW of it in the eight partitions (``bank-signoff-4``), whose SRAM
+(``top-signoff-7``), 374.7 mW of it in the eight partitions (``bank-signoff-8``), whose SRAM
 power is the specification's estimate, so about 568 mA at 0.7 V. Each partition takes its supply
 on 22 VDD and 22 VSS straps of 0.312 um on M5, which the top's M6 straps cross.
 
@@ -287,28 +291,28 @@ up to the bumps is not part of the unit's 3%.
    * - partition
      - 1.0%
      - 0.29%
-     - 0.33%
-     - ``bank-signoff-4``, an estimate on the SRAM power estimates
+     - 0.29%
+     - ``bank-signoff-8``, an estimate on the SRAM power estimates
    * - top, the sign-off command's analysis
      - 2.0%
      - 2.16%
      - 2.28%
-     - ``top-signoff-4``, open
+     - ``top-signoff-7``, open
    * - top, own analysis
      - 2.0%
-     - 0.93%
+     - 0.75%
      - 1.04%
-     - ``make ir-levels`` of the release run, on the layout of ``top-signoff-4``
+     - ``make ir-levels`` of the release run, on the layout of ``top-signoff-7``
    * - sum, with the own analysis
      - 3%
-     - 1.22%
-     - 1.37%
+     - 1.04%
+     - 1.33%
      - ``make ir-levels`` of the release run
    * - sum, with the command's figure
      - 3%
      - 2.45%
-     - 2.61%
-     - ``bank-signoff-4`` and ``top-signoff-4``, for information
+     - 2.57%
+     - ``bank-signoff-8`` and ``top-signoff-7``, for information
 
 The command's analysis draws each partition's current at the middle of each of its supply pins,
 so that the top's mesh carries the whole of it to one row across the partition. The partition's
@@ -354,8 +358,8 @@ Idle behaviour
 Between phases every bank clock is stopped at its root gate, every stream ``tready`` and
 ``tvalid`` is low, and only the AHB-Lite block, the handshakes and the phase sequencer are
 clocked. The voxel memories keep their contents while idle and through both resets. Idle
-standard-cell power is at most 15% of full-load power, and measured 8.41% (7.58 mW against
-90.2 mW at TT) on the final layouts of the release run (``idle-power-2``). Both
+standard-cell power is at most 15% of full-load power, and measured 8.46% (7.64 mW against
+90.2 mW at TT) on the final layouts of the release run (``idle-power-5``). Both
 clocks are expected to keep running while idle, because the unit saves its own power with the
 gates.
 
@@ -370,10 +374,11 @@ timed at either level.
 
 A partition chain reaches the south pins through one pipeline flop at each end, so chain
 ``4k + j`` holds chain j of ``u_bankk`` and two more flops. The lengths below were traced on the
-netlists of ``bank-signoff-4`` and ``top-signoff-4`` by the tracer that ``make scan-final`` runs
-(tb/scan/chains.py). The top's stitch on this layout gives chains 34 and 35 one flop more and one
-less than on ``top-route-11``. ``make scan-final`` of the release run shifted through every chain
-of these netlists (5,845 cycles of 10 ns, no chain failed). Inverted means that ``scan_out`` returns the complement of what entered.
+netlists of ``bank-signoff-8`` and ``top-signoff-7`` by the tracer that ``make scan-final`` runs
+(tb/scan/chains.py). The top's chains are stitched by location, so their lengths and inversions
+change from layout to layout. ``make scan-final`` of the release run shifted through every chain
+of these netlists (5,848 cycles of 10 ns, no chain failed). Inverted means that ``scan_out``
+returns the complement of what entered.
 
 .. list-table::
    :header-rows: 1
@@ -399,12 +404,12 @@ of these netlists (5,845 cycles of 10 ns, no chain failed). Inverted means that 
      - 1,901
      - yes
      - the top's ``clk`` flops
-   * - 34, 35
+   * - 34
      - ``clk``
-     - 1,903
-     - yes
+     - 1,904
+     - no
      - the top's ``clk`` flops
-   * - 38
+   * - 35, 38
      - ``clk``
      - 1,902
      - no
@@ -415,44 +420,39 @@ of these netlists (5,845 cycles of 10 ns, no chain failed). Inverted means that 
      - no
      - the top's ``hclk`` flops
 
-Loading every chain takes 1,903 shift cycles. Only the shift has been simulated. Capture and
+Loading every chain takes 1,904 shift cycles. Only the shift has been simulated. Capture and
 test patterns have not been run.
 
 Known misses
 ------------
 
-The partition is signed off: ``bank-signoff-4`` ended SIGNOFF PASS, with setup +4.7 ps at SS and
-hold +9.0 ps at FF. The unit is not. ``top-signoff-4`` ended SIGNOFF OPEN, with 28 checks passed
-(setup +6.9 ps at SS, hold +2.6 ps at FF) and IR drop open. The release run's first sign-off of
-the top, ``top-signoff-3``, found 23 scan enable pins 1 to 12 ps over the slew limit at SS and was
-stopped, and the ECO rounds now repair and check that tree as sign-off reads it. Flat timing
-across both levels meets every mode and corner (``flat-timing-3``: setup +4.6 ps at SS inside a
-partition, hold +2.6 ps at FF in the top). Each item below is open, with the figure of the run
-named.
+The partition is signed off: ``bank-signoff-8`` ended SIGNOFF PASS, with setup +1.6 ps at SS and
+hold +7.0 ps at FF. The unit is not. ``top-signoff-7`` ended SIGNOFF OPEN, with 28 checks
+passed (setup +14.0 ps at SS, hold +3.4 ps at FF) and IR drop open. Flat timing across both levels
+meets every mode and corner (``flat-timing-6``: setup +2.4 ps at SS inside a partition, hold
++3.4 ps at FF). Each item below is open, with the figure of the run named.
 
 - IR drop: the command's analysis reads 2.16% on VDD and 2.28% on VSS in the top against its
-  2.0% (``top-signoff-4``), which stays a tool row in signoff/pending. With the partition's 0.29%
-  and 0.33% the levels add to 2.45% and 2.61%, within 3%. The own analysis, which draws each
-  partition's current along its pins, stands in and reads 0.93% and 1.04% (``make ir-levels`` of
-  the release run), 1.22% and 1.37% with the partition's drop added.
-- Power density: the unit draws 397.8 mW at TT (``top-signoff-4``), 1.46 W/mm2 over its
+  2.0% (``top-signoff-7``), which stays a tool row in signoff/pending. With the partition's 0.29%
+  the levels add to 2.45% and 2.57%, within 3%. The own analysis, which draws each partition's
+  current along its pins, stands in and reads 0.75% and 1.04% (``make ir-levels`` of the release
+  run), 1.04% and 1.33% with the partition's drop added.
+- Power density: the unit draws 397.8 mW at TT (``top-signoff-7``), 1.46 W/mm2 over its
   0.273 mm2, above the 1.2 W/mm2 (about 330 mW) up to which the specification (Power grid) takes
   the split of the 3% drop as 1.0% and 2.0% to hold.
-- Partition budgets: the placed top needs 464.5 ps on ``req_voxel``, 441.0 ps on ``req_data`` and
-  405.2 ps on ``req_beat`` against the 400 ps budget, 510.0 ps on ``rsp_data`` against 450 ps,
-  and a hold budget of -28.2 ps on ``rsp_data`` against 0 (partition budgets document, on the
-  inputs of ``flat-timing-3``). The boundary meets timing in flat timing only, so a change to
-  either level needs flat timing again. A rebuild of the partition against these figures missed
-  by 16.7 ps on its SRAM loop after routing (``bank-budget-2``). After release 1.0 the main
-  line's partition constraints hold the derived budgets, and both levels close against them
-  (``bank-budget-18``, ``top-route-20``, record ``runs/pvb_bank_budgets.rst``); until a whole
-  ``make signoff`` and release on them, the hard block handed over is release 1.0's, with 400 and
-  450 ps.
+- Partition budgets: the partition's constraints hold the budgets derived from the top of an
+  earlier declaration of this release. The top of this release, placed and its tree built again
+  over the new partition, needs more than those budgets on eleven port groups, the most on
+  ``req_outside`` (503.7 against 392 ps), ``req_sel_z`` (273.2 against 170 ps) and ``scan_in``
+  (426.3 against 358 ps); the partition budgets document lists them. Every boundary group meets in
+  flat timing (``flat-timing-6``, 14.9 ps of setup and 17.2 ps of hold at the least), since the
+  partition keeps slack of its own on those pins. A change to either level therefore needs flat
+  timing again.
 - Scan: only the shift has been simulated; capture and test patterns have not been run.
 - Figures that rest on the SRAMs' typical-only views are estimates: the SRAM paths, which take a
   10% derate as in sign-off, the unit's timing views, the power and the IR drop.
 - The testbench leaves one mutant alive, the count-2 average bit of the devoxelizer, with 96.7%
-  of the mutants killed (``top-signoff-4``).
+  of the mutants killed (``top-signoff-7``).
 
 Views
 -----

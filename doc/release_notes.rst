@@ -2,20 +2,26 @@ Polegate-PVB release 1.0
 ========================
 
 Release 1.0 of Polegate-PVB is the point-voxel branch unit as a hardened top ``pvb`` over eight
-instances of the hardened partition ``pvb_bank``, in ASAP7 at 1.4 GHz. It is commit
-``fbe0dae``, which the README names and which records the release run below, and ``make`` builds
-it from a clean checkout with the installed tools. It was first declared at ``a875c89`` on the
-same design, from a run that spanned two commits.
+instances of the hardened partition ``pvb_bank``, in ASAP7 at 1.4 GHz. It is the commit that
+records the release run below, and ``make`` builds it from a clean checkout with the installed
+tools.
+
+An earlier declaration of release 1.0, at ``fbe0dae``, is withdrawn. Its partition was closed
+against the specification's first estimates of the port budgets (400 ps for every input and 450 ps
+for every output), which the placed top was then seen to need more than on four groups. Its record
+stays in ``runs/pvb_release.rst``.
 
 Contents
 --------
 
 - The RTL, frozen at ``f1de2ae``, with the testbench and the test plan.
-- The constraints of both levels by mode (``func``, ``shift``) and the partition budgets.
-- The flows of both levels from RTL to GDS, the top's ECO rounds included, and the hand-off views
-  built by ``make views`` for each level: the GDS (the top merged with the partitions), the LEF
-  abstract, Liberty at SS, TT and FF, the final netlist with and without supply pins, SPEF for
-  each extraction corner and the resolved constraints of each mode (integration notes, Views).
+- The constraints of both levels by mode (``func``, ``shift``), the partition's with the budgets
+  derived from the placed top (partition budgets document).
+- The flows of both levels from RTL to GDS, the partition's ECO stage and the top's ECO rounds
+  included, and the hand-off views built by ``make views`` for each level: the GDS (the top merged
+  with the partitions), the LEF abstract, Liberty at SS, TT and FF, the final netlist with and
+  without supply pins, SPEF for each extraction corner and the resolved constraints of each mode
+  (integration notes, Views).
 - The sign-off configuration (``signoff/``), with the locked limits, and the project's own checks
   run by ``make signoff``.
 - The specification, interface document, integration notes, partition budgets, test plan and
@@ -25,25 +31,25 @@ Sign-off
 --------
 
 The figures come from the run recorded in ``runs/pvb_release.rst``: one ``make signoff`` from a
-checkout of ``c07b7b8`` that began with ``build/`` empty and ran from start to end without a stop,
-and ``make release`` after it in the same checkout. Every file that the flow reads is as at
-``f9e62c3``; the commits since changed documents, pictures and records only. Both levels came out byte for
-byte as in the run that the first declaration of this release, at ``a875c89``, named; that run
-had begun at ``090c0ef`` and been pulled to ``f9e62c3`` in one checkout.
+checkout of ``9583713`` that began with ``build/`` empty and ran from start to end without a stop,
+and ``make release`` after it in the same checkout. Both levels came out byte for byte as the
+layouts on which the closure runs were read (``bank-budget-18``, ``top-route-20``).
 
 ============================  =====================================================================
 Level or check                Result
 ============================  =====================================================================
-``pvb_bank``                  SIGNOFF PASS (``bank-signoff-5``): setup +4.7 ps at SS, hold +9.0 ps at
-                              FF, skew 19.9 ps, IR drop 0.33%, 46.8 mW
-``pvb``                       SIGNOFF OPEN (``top-signoff-5``): 28 checks pass; open: ir (a
-                              ``tool:`` row); setup +6.9 ps at SS, hold +2.6 ps at FF, 397.8 mW
-own checks                    all pass: flat timing (setup +4.6 ps, hold +2.6 ps), clock
-                              record, boundary table, idle power 8.41%, summed IR 1.22% and
-                              1.37%, SLVT 14.0% and 23.7%, floorplan, scan shift, four-state run
-release bars                  ``pvb_bank``: SIGNOFF PASS with ``--release`` (``bank-release-2``),
+``pvb_bank``                  SIGNOFF PASS (``bank-signoff-8``): setup +1.6 ps at SS, hold +7.0 ps at
+                              FF, skew 32.5 ps, IR drop 0.29%, 46.8 mW
+``pvb``                       SIGNOFF OPEN (``top-signoff-7``): 28 checks pass; open: ir (a
+                              ``tool:`` row); setup +14.0 ps at SS, hold +3.4 ps at FF, 397.8 mW
+own checks                    all pass: flat timing (setup +2.4 ps, hold +3.4 ps), clock
+                              record, boundary table, idle power 8.46%, summed IR 1.04% and
+                              1.33%, SLVT 15.1% and 15.0%, floorplan, scan shift, four-state run
+release bars                  ``pvb_bank``: SIGNOFF PASS with ``--release`` (``bank-release-3``),
                               its figures as recorded; ``pvb``: SIGNOFF FAIL with ``--release``
-                              (``top-release-1``), on the IR row alone, its figures as recorded
+                              (``top-release-2``), on the IR row alone, its figures as recorded
+views                         every view of both levels built; every Liberty view within its
+                              tolerance of the level's own port timing at every corner
 ============================  =====================================================================
 
 Open items
@@ -54,24 +60,22 @@ Open items
   pins, so the top's mesh must carry all of it to one row across each partition; the partition's
   cells draw it along the pins. This stays in ``signoff/pending`` as a ``tool:`` row; the release
   run tried it again and read the same figures. The project's own analysis, which cuts each pin
-  into 10 um pieces and so draws the current along it, stands in: 0.93% on VDD and 1.04% on VSS,
-  1.22% and 1.37% with the partition's drop. With the pins left whole it gives the command's
-  figures exactly.
-- The partition budgets of the request and response buses: derived from the placed top, they are
-  larger than the figures that the partition's constraints use (partition budgets document); the
-  boundary meets timing in flat timing because the partition has slack of its own. A rebuild of
-  the partition against the derived figures missed by 16.7 ps after routing on its SRAM loop
-  (``bank-budget-2``), so the constraints were not changed. After the release, the main
-  line's partition constraints took the derived budgets, and both levels close against them
-  (``bank-budget-18``, ``top-route-20``, record ``runs/pvb_bank_budgets.rst``); they are not part
-  of this release.
-- The top's release bars: ``signoff run --release`` at the top (``top-release-1``) ends SIGNOFF
-  FAIL, since the release bars allow nothing open and the IR row above is open. Every other
-  check passed and every figure agreed with the record.
+  into 10 um pieces and so draws the current along it, stands in: 0.75% on VDD and 1.04% on VSS,
+  1.04% and 1.33% with the partition's drop. With the pins left whole it gives the command's
+  figures.
+- The top's release bars: ``signoff run --release`` at the top (``top-release-2``) ends SIGNOFF
+  FAIL, since the release bars allow nothing open and the IR row above is open.
+- The partition budgets were derived from the top of ``fbe0dae``. The top of this release, placed
+  and its tree built again over the new partition, needs more than the budgets on eleven port
+  groups, the most on ``req_outside`` (503.7 against 392 ps) and ``req_sel_z`` (273.2 against
+  170 ps). Every boundary group meets in flat timing (``flat-timing-6``), since the partition
+  keeps slack of its own on those pins, so a change to either level needs flat timing again. A
+  further round of derivation and closure would bring the budgets and the top together.
 - Power density: 397.8 mW over 0.273 mm2, 1.46 W/mm2, above the 1.2 W/mm2 up to which the
   specification takes the split of the IR limit between the levels to hold.
-- The routing stages fail on any negative slack or router marker, whether or not
+- The top's routing stage fails on any negative slack or router marker, whether or not
   ``signoff/pending`` lists it.
+- Scan: only the shift has been simulated; capture and test patterns have not been run.
 
 Limits of the figures
 ---------------------
