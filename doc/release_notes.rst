@@ -2,9 +2,10 @@ Polegate-PVB release 1.0
 ========================
 
 Release 1.0 of Polegate-PVB is the point-voxel branch unit as a hardened top ``pvb`` over eight
-instances of the hardened partition ``pvb_bank``, in ASAP7 at 1.4 GHz. It is the commit that
-records the release run below, and ``make`` builds it from a clean checkout with the installed
-tools.
+instances of the hardened partition ``pvb_bank``, in ASAP7 at 1.4 GHz. It is commit
+``ab2694c``, which the README names and which records the release run below, and ``make`` builds it
+from a clean checkout with the installed tools. Every file that the flow reads is as at
+``9583713``, the checkout of the release run; the commits since changed documents and records only.
 
 An earlier declaration of release 1.0, at ``fbe0dae``, is withdrawn. Its partition was closed
 against the specification's first estimates of the port budgets (400 ps for every input and 450 ps
