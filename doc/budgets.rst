@@ -140,8 +140,8 @@ TT      ``u_devox.g_lane[10].vector_carry_q[28]$_DFF_P_``   163.1, 190.4
 FF      ``u_devox.g_lane[10].vector_carry_q[1]$_DFF_P_``    140.1, 162.6
 ======  ==================================================  ==========================
 
-The derivation below was made on the layouts of the earlier declaration, where the partition's flops were reached at
-196 to 216 ps at SS, 203.9 ps on average (``bank-signoff-4``).
+The derivation below was made on the layouts of the earlier declaration, where the partition's flops
+were reached at 196 to 216 ps at SS, 203.9 ps on average (``bank-signoff-4``).
 
 The top's own port budgets count the same way from the top's flops. On the top of release 1.0 they
 count at SS from ``u_feat_out.gen_entry[4].entry_q[237]$_DFF_P_`` for ``clk``, against a mean
@@ -406,15 +406,15 @@ Flat timing of the boundary
 ---------------------------
 
 ``make boundary-table`` times every partition pin in sessions of its own on the same inputs as
-``make flat-timing``, and prints, for each port group, the worst pin over the eight instances:
-setup at SS and hold at FF in flat timing, the partition's worst slack in its own sign-off run on
-the same pins, and the needed budget. The tables below are its output for ``flat-timing-6``, in the
-release run of release 1.0, on the layouts closed against the budgets above (the top of
-``top-signoff-7`` with that run's parasitics and resolved constraints, and the partition of
-``bank-signoff-8``), copied from the file that flow/flat/boundary_table.py writes. The same
-layouts, built before in a scratch checkout, gave the same table (``flat-timing-5``). ``scan_en``
-is held in both modes, so no path through it is timed. The last table gives the derated arrival at the partition's reference register in each
-instance.
+``make flat-timing``, and prints, for each port group, the worst pin over the eight instances: setup
+at SS and hold at FF in flat timing, the partition's worst slack in its own sign-off run on the same
+pins, and the needed budget. The tables below are its output for ``flat-timing-6``, in the release
+run of release 1.0, on the layouts closed against the budgets above (the top of ``top-signoff-7``
+with that run's parasitics and resolved constraints, and the partition of ``bank-signoff-8``),
+copied from the file that flow/flat/boundary_table.py writes. The same layouts, built before in a
+scratch checkout, gave the same table (``flat-timing-5``). ``scan_en`` is held in both modes, so no
+path through it is timed. The last table gives the derated arrival at the partition's reference
+register in each instance.
 
 Every group meets in flat timing, setup by 14.9 ps or more at SS and hold by 17.2 ps or more at FF,
 both on ``rsp_data``. The needed figures of this top, though, are not those that the budgets were

@@ -9,8 +9,9 @@ from a clean checkout with the installed tools. Every file that the flow reads i
 
 An earlier declaration of release 1.0, at ``fbe0dae``, is withdrawn. Its partition was closed
 against the specification's first estimates of the port budgets (400 ps for every input and 450 ps
-for every output), which the placed top was then seen to need more than on four groups. Its record
-stays in ``runs/pvb_release.rst``.
+for every output). The placed top was then seen to need more than those on the request data, voxel
+and beat inputs and the response data outputs, and a later hold on two outputs. Its record stays
+in ``runs/pvb_release.rst``.
 
 Contents
 --------

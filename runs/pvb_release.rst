@@ -1,10 +1,10 @@
 Release 1.0: make signoff from a clean checkout
 ===============================================
 
-Release 1.0 is commit ``ab2694c``, declared on the run at ``9583713`` below. The runs after it in this record, at
-``c07b7b8`` and before, gave the figures of an earlier declaration at ``fbe0dae``, whose partition
-was closed against the specification's first port budgets; that declaration is withdrawn, and its
-records are kept as they were written.
+Release 1.0 is commit ``ab2694c``, declared on the run at ``9583713`` below. The runs after it in
+this record, at ``c07b7b8`` and before, gave the figures of an earlier declaration at ``fbe0dae``,
+whose partition was closed against the specification's first port budgets; that declaration is
+withdrawn, and its records are kept as they were written.
 
 Run at 9583713
 --------------
