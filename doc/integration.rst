@@ -437,6 +437,9 @@ meets every mode and corner (``flat-timing-6``: setup +2.4 ps at SS inside a par
   the levels add to 2.45% and 2.57%, within 3%. The own analysis, which draws each partition's
   current along its pins, stands in and reads 0.75% and 1.04% (``make ir-levels`` of the release
   run), 1.04% and 1.33% with the partition's drop added.
+- Release bars: the top's run with ``--release`` (``top-release-2``) ends SIGNOFF FAIL on the IR
+  row above alone, since the release bars allow nothing open; the partition's passes
+  (``bank-release-3``).
 - Power density: the unit draws 397.8 mW at TT (``top-signoff-7``), 1.46 W/mm2 over its
   0.273 mm2, above the 1.2 W/mm2 (about 330 mW) up to which the specification (Power grid) takes
   the split of the 3% drop as 1.0% and 2.0% to hold.
