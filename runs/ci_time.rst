@@ -122,3 +122,11 @@ Clean clone of e33cc2c
 in its ECO stage and check, the top's tree is held to 30 ps): ``15 passed, 0 failed in 1656 s``,
 27 minutes 37 seconds of wall time on this machine. ``ci-flow-bank`` took 316 s and
 ``ci-flow-top`` 587 s.
+
+Clean clone of 3fa82a1, release 1.0
+-----------------------------------
+
+``make ci`` in a clean clone of ``3fa82a1`` (release 1.0's flow files, as at ``9583713``) with an
+empty ``build/``, run alone on this machine after the release run: ``15 passed, 0 failed in
+1483 s``, 24 minutes 43 seconds of wall time. ``ci-flow-bank`` took 292 s and ``ci-flow-top``
+543 s.
