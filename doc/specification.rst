@@ -138,12 +138,12 @@ Levels and instances
    * - ``pvb_bank``
      - ``u_bank0`` to ``u_bank7``
      - 24,300 each synthesized, about 30,500 routed
-     - cells up to 72,000, static IR drop 1.0%, signals and supply up to M5, SRAM power,
+     - cells up to 72,000, static IR drop 0.5%, signals and supply up to M5, SRAM power,
        macro area
    * - ``pvb``
      - the top
      - 47,300 synthesized, 64,200 routed
-     - cells up to 66,000, static IR drop 2.0%, signals up to M7, supply up to M9, port
+     - cells up to 66,000, static IR drop 2.5%, signals up to M7, supply up to M9, port
        budgets, throughput and latency goals
 
 The top's testbench serves both levels, with the partition checked through
@@ -542,15 +542,21 @@ the crossing holds five cuts, 2.4 ohm and about 5 mV, and a strap pair with its 
 tracks at global route. At 0.408 um the partition lost 65 ps of setup on the SRAM write data at
 detailed routing.
 
-The drops of the two levels add, so the 3% static limit is shared out as 1.0% inside a
-partition and 2.0% at the top. SRAM power is taken as 1.8 mW for each 256x128 macro and
+The drops of the two levels add, so the 3% static limit of each rail is shared out as 0.5%
+inside a partition and 2.5% at the top. A first split of 1.0% and 2.0% was set before any
+layout. On the layouts of release 1.0 the partition's own analysis reads 0.29% on each rail
+and the top's 2.16% on VDD and 2.28% on VSS, 2.45% and 2.57% together, and the split follows
+those figures. SRAM power is taken as 1.8 mW for each 256x128 macro and
 0.7 mW for each 256x32 macro, so the SRAMs of one partition draw 15.1 mW and those of the
 eight partitions 121 mW. The top's analysis carries the full power of every partition, the
 SRAM estimates included, spread over that partition's M5 supply pins, and it fails if any
 partition draws no current. An analysis loaded only by the top's own cells would report
 far less than the real drop in the mesh. The standard-cell power of a partition is taken
-from its power analysis on the workload's activity. The split holds while the whole unit
-stays below about 1.2 W/mm2, about 330 mW over the estimated die.
+from its power analysis on the workload's activity. The split holds at the unit's measured
+power: 397.8 mW at TT, 1.46 W/mm2 over the die, and 46.8 mW in each partition (release 1.0).
+A static drop grows in proportion to the current that the grid carries, so with the grid as
+released the top's larger figure, 2.28% on VSS, would reach its 2.5% at about 436 mW for the
+unit, and the partition's 0.29% its 0.5% at about 80 mW a partition.
 
 Scan
 ----

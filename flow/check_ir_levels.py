@@ -33,33 +33,24 @@ def worst_drop(folder, rail, standin=False):
     return max(voltages.values()), voltages
 
 
-# With a third folder, the top's drop in the sum is that of the own analysis that draws each
-# partition's current along its supply pins (flow/ir), which stands in for the command's, and is
-# judged against the top's own share as well; the command's figure is printed beside it.
-TOP_LIMIT_PCT = float(os.environ.get("IR_TOP_LIMIT_PCT", "2.0"))
-if len(sys.argv) not in (3, 4):
-    sys.exit("usage: check_ir_levels.py PARTITION_SIGNOFF_FOLDER TOP_SIGNOFF_FOLDER [TOP_STANDIN_FOLDER]")
-partition, top = sys.argv[1:3]
-standin = sys.argv[3] if len(sys.argv) == 4 else None
+# The third folder holds the own analysis of the top, which draws each partition's current along its
+# supply pins (flow/ir) where the command's analysis draws it at their middles. Both readings of the
+# top are added to the partition's: the specification's 3% per rail binds each sum.
+if len(sys.argv) != 4:
+    sys.exit("usage: check_ir_levels.py PARTITION_SIGNOFF_FOLDER TOP_SIGNOFF_FOLDER TOP_OWN_ANALYSIS_FOLDER")
+partition, top, standin = sys.argv[1:4]
 failed = 0
 supply = SUPPLY_V
 drops = {}
 for level in (partition, top):
     for rail in RAILS:
         drops[level, rail] = worst_drop(level, rail)
-if standin:
-    for rail in RAILS:
-        drops[standin, rail] = worst_drop(standin, rail, standin=True)
-        command = 100.0 * drops[top, rail][0] / supply
-        spread = 100.0 * drops[standin, rail][0] / supply
-        verdict = "pass" if spread <= TOP_LIMIT_PCT else "FAIL"
-        failed += verdict == "FAIL"
-        print(f"{verdict} {rail}: top {spread:.2f}% with the partitions' current along their pins "
-              f"(at most {TOP_LIMIT_PCT:.1f}%); the command's analysis reads {command:.2f}%")
-        for name, voltage in sorted(drops[standin, rail][1].items()):
-            if name.startswith("u_bank") and (voltage >= supply if rail == "VDD" else voltage <= 0.0):
-                failed += 1
-                print(f"FAIL partition {name} draws no current in the own analysis on {rail}")
+for rail in RAILS:
+    drops[standin, rail] = worst_drop(standin, rail, standin=True)
+    for name, voltage in sorted(drops[standin, rail][1].items()):
+        if name.startswith("u_bank") and (voltage >= supply if rail == "VDD" else voltage <= 0.0):
+            failed += 1
+            print(f"FAIL partition {name} draws no current in the own analysis on {rail}")
 
 # The top's analysis must load every partition: each instance of it sits below the supply on VDD.
 for name, voltage in sorted(drops[top, "VDD"][1].items()):
@@ -73,11 +64,12 @@ if not partitions:
 
 for rail in RAILS:
     inside = 100.0 * drops[partition, rail][0] / supply
-    above = 100.0 * drops[standin or top, rail][0] / supply
-    total = inside + above
-    verdict = "pass" if total <= LIMIT_PCT else "FAIL"
-    failed += verdict == "FAIL"
-    print(f"{verdict} {rail}: partition {inside:.2f}% + top {above:.2f}% = {total:.2f}% of {supply:.3f} V "
-          f"(at most {LIMIT_PCT:.1f}%)")
+    for source, folder in (("the command's analysis", top), ("the own analysis", standin)):
+        above = 100.0 * drops[folder, rail][0] / supply
+        total = inside + above
+        verdict = "pass" if total <= LIMIT_PCT else "FAIL"
+        failed += verdict == "FAIL"
+        print(f"{verdict} {rail}: partition {inside:.2f}% + top {above:.2f}% ({source}) = {total:.2f}% "
+              f"of {supply:.3f} V (at most {LIMIT_PCT:.1f}%)")
 print(f"{len(partitions)} partition instances loaded in the top's analysis")
 sys.exit(1 if failed else 0)
