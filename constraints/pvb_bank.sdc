@@ -35,32 +35,34 @@ if {![info exists timing_view]} {
 set_load 10 [all_outputs]
 
 # Port budgets, one pair for each port group (partition budgets document, Budgets). Each counts from
-# the clock at the partition's register nearest the mean clock arrival of its flops. Each was
-# derived from the placed top and the clock arrival at the partition's pins: the largest input or
-# output delay that the top's paths to the group's pins need, rounded up to the picosecond, and the
-# smallest that they give for hold, rounded down to the picosecond. Both modes take the same figures.
+# the clock at the partition's register nearest the mean clock arrival of its flops. Each was derived
+# by flow/flat/derive_budgets.py from the boundary table of release 1.0 (runs/boundary_table_1.0.rst):
+# the top's need (the budget that leaves the partition alone with the flat slack) plus half of the
+# group's room, the span of budgets within which both sides met on those layouts, rounded to the
+# picosecond in the partition's favour. rsp_data, whose room was 3.1 ps, keeps the pair that the
+# partition was closed against. Both modes take the same figures.
 set outside [at_mean_arrival clk]
 
 #            ports               max   min
 set budgets {
-  input  {req_valid}             376   38
-  input  {req_op*}               241   32
-  input  {req_voxel*}            465   39
-  input  {req_beat*}             406   50
-  input  {req_frac_x*}           170   27
-  input  {req_frac_y*}           182   27
-  input  {req_frac_z*}           176   24
-  input  {req_sel_x*}            153   28
-  input  {req_sel_y*}            158   27
-  input  {req_sel_z*}            170   31
-  input  {req_outside*}          392   29
-  input  {req_data*}             442   19
-  input  {rst_n}                 384   31
-  input  {scan_in*}              358  124
-  output {rsp_valid*}            292 -12
-  output {rsp_sat*}              356    6
-  output {rsp_data*}             511 -29
-  output {scan_out*}             402    8
+  input  {req_valid}             491   18
+  input  {req_op*}               376   16
+  input  {req_voxel*}            513   19
+  input  {req_beat*}             523   38
+  input  {req_frac_x*}           353   15
+  input  {req_frac_y*}           338   16
+  input  {req_frac_z*}           338   14
+  input  {req_sel_x*}            349   18
+  input  {req_sel_y*}            342   12
+  input  {req_sel_z*}            408   20
+  input  {req_outside*}          523   16
+  input  {req_data*}             464   17
+  input  {rst_n}                 449   22
+  input  {scan_in*}              490   63
+  output {rsp_valid*}            406  -36
+  output {rsp_sat*}              405  -29
+  output {rsp_data*}             511  -29
+  output {scan_out*}             427  -18
 }
 foreach {direction ports max min} $budgets {
   if {$direction eq "input"} {

@@ -20,9 +20,9 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
-# partition budgets, one pair for each port group, derived from the placed top (partition budgets
-# document, Budgets); the partition's constraints hold the same figures. scan_en is held by case
-# analysis and keeps the specification's 400 ps.
+# partition budgets, one pair for each port group, derived from the boundary table of release 1.0
+# (partition budgets document, Budgets); the partition's constraints hold the same figures. scan_en is
+# held by case analysis and keeps the specification's 400 ps.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -30,67 +30,67 @@ load_ff = 10.0
 
 [[timing.port]]
 name = "req_valid"
-input_ns = [0.038, 0.376]
+input_ns = [0.018, 0.491]
 
 [[timing.port]]
 name = "req_op*"
-input_ns = [0.032, 0.241]
+input_ns = [0.016, 0.376]
 
 [[timing.port]]
 name = "req_voxel*"
-input_ns = [0.039, 0.465]
+input_ns = [0.019, 0.513]
 
 [[timing.port]]
 name = "req_beat*"
-input_ns = [0.050, 0.406]
+input_ns = [0.038, 0.523]
 
 [[timing.port]]
 name = "req_frac_x*"
-input_ns = [0.027, 0.170]
+input_ns = [0.015, 0.353]
 
 [[timing.port]]
 name = "req_frac_y*"
-input_ns = [0.027, 0.182]
+input_ns = [0.016, 0.338]
 
 [[timing.port]]
 name = "req_frac_z*"
-input_ns = [0.024, 0.176]
+input_ns = [0.014, 0.338]
 
 [[timing.port]]
 name = "req_sel_x*"
-input_ns = [0.028, 0.153]
+input_ns = [0.018, 0.349]
 
 [[timing.port]]
 name = "req_sel_y*"
-input_ns = [0.027, 0.158]
+input_ns = [0.012, 0.342]
 
 [[timing.port]]
 name = "req_sel_z*"
-input_ns = [0.031, 0.170]
+input_ns = [0.020, 0.408]
 
 [[timing.port]]
 name = "req_outside*"
-input_ns = [0.029, 0.392]
+input_ns = [0.016, 0.523]
 
 [[timing.port]]
 name = "req_data*"
-input_ns = [0.019, 0.442]
+input_ns = [0.017, 0.464]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.031, 0.384]
+input_ns = [0.022, 0.449]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.124, 0.358]
+input_ns = [0.063, 0.490]
 
 [[timing.port]]
 name = "rsp_valid*"
-output_ns = [-0.012, 0.292]
+output_ns = [-0.036, 0.406]
 
 [[timing.port]]
 name = "rsp_sat*"
-output_ns = [0.006, 0.356]
+output_ns = [-0.029, 0.405]
 
 [[timing.port]]
 name = "rsp_data*"
@@ -98,7 +98,7 @@ output_ns = [-0.029, 0.511]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.008, 0.402]
+output_ns = [-0.018, 0.427]
 
 [[timing.port]]
 name = "scan_en"
