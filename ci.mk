@@ -1,7 +1,7 @@
 # the checks of every landing; `make ci` runs them in two lanes side by side and sums them up
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-CI_STEPS := ci-bench bench-lanes8 ci-function-bank ci-function-top ci-flow-bank ci-flow-top ci-scan-bank ci-scan-top equiv-bank ci-equiv-top ci-early-bank ci-early-top \
+CI_STEPS := boundary-table-release-check ci-bench bench-lanes8 ci-function-bank ci-function-top ci-flow-bank ci-flow-top ci-scan-bank ci-scan-top equiv-bank ci-equiv-top ci-early-bank ci-early-top \
   ci-floorplan-bank ci-floorplan-top ci-slvt
 
 # The two lanes take seven threads together, except while the partition's stage scripts run at their
@@ -54,7 +54,9 @@ ci-run-ci-slvt: ci-run-ci-floorplan-top
 ci-run-ci-early-bank: ci-run-ci-slvt
 ci-run-ci-floorplan-bank: ci-run-ci-early-bank
 
-# function lane: the testbench, sign-off's function checks, then two checks of the layouts
+# function lane: the verdict of the boundary table on release 1.0's table, the testbench, sign-off's
+# function checks, then two checks of the layouts
+ci-run-ci-bench: ci-run-boundary-table-release-check
 ci-run-bench-lanes8: ci-run-ci-bench
 ci-run-ci-function-top: ci-run-bench-lanes8
 ci-run-ci-function-bank: ci-run-ci-function-top

@@ -23,7 +23,8 @@ FLAT_TOP_REPORT = $(FLAT_TOP_SIGNOFF)/report.json
 .PHONY: flat-timing clock-report clock-agreement clock-record flat-sessions
 
 # One session for each mode and corner writes both the timing and the clock figures. It runs again when
-# the content of one of its inputs changed. The levels' netlists and parasitics are taken as they stand,
+# the content of one of its inputs changed. A parasitics file is hashed without its date line, which
+# changes with every extraction of the same layout. The levels' netlists and parasitics are taken as they stand,
 # so that flat timing never starts a rebuild of either level.
 .PHONY: flat-content-check
 flat-content-check:
@@ -33,9 +34,13 @@ $(FLAT_BUILD)/$(1)/$(2)/inputs: flat-content-check
 	@test -f $(FLAT_TOP_REPORT) || test "$(FLAT_INSPECT)" = 1 \
 	  || (echo "flat timing: missing input $(FLAT_TOP_REPORT): the top's sign-off run has not finished"; false)
 	@mkdir -p $$(@D)
-	@sha256sum $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_TOP_SIGNOFF)/parasitics/$(2).spef $(FLAT_BANK_PARASITICS)/$(2).spef \
-	  $(FLAT_TOP_SIGNOFF)/timing/$(1)/$(2)/effective.sdc constraints/pvb_$(1).sdc constraints/pvb_common.sdc $(FLAT_BANK_SDC) \
-	  $(FLAT_SCRIPTS) > $$@.new
+	@{ sha256sum $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST); \
+	  for spef in $(FLAT_TOP_SIGNOFF)/parasitics/$(2).spef $(FLAT_BANK_PARASITICS)/$(2).spef; do \
+	    test -f $$$$spef || { echo "flat timing: missing input $$$$spef" >&2; exit 1; }; \
+	    echo "$$$$(grep -v '^\*DATE ' $$$$spef | sha256sum | cut -d' ' -f1)  $$$$spef"; \
+	  done; \
+	  sha256sum $(FLAT_TOP_SIGNOFF)/timing/$(1)/$(2)/effective.sdc constraints/pvb_$(1).sdc constraints/pvb_common.sdc $(FLAT_BANK_SDC) \
+	    $(FLAT_SCRIPTS); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLAT_BUILD)/$(1)/$(2)/timing.tsv $(FLAT_BUILD)/$(1)/$(2)/clock.tsv $(FLAT_BUILD)/$(1)/$(2)/clock_pins.tsv &: $(FLAT_BUILD)/$(1)/$(2)/inputs
@@ -87,9 +92,7 @@ clock-record: flat-sessions
 # the partition's own sign-off run used and the budget that would have given it the flat slack. The
 # sessions read the same inputs as flat timing, and the partition's constraints as its run resolved them.
 BOUNDARY_BANK_SIGNOFF ?= $(patsubst %/,%,$(dir $(FLAT_BANK_PARASITICS)))
-BOUNDARY_SETUP_CORNER := SS
-BOUNDARY_HOLD_CORNER := FF
-BOUNDARY_CORNERS := $(sort $(BOUNDARY_SETUP_CORNER) $(BOUNDARY_HOLD_CORNER))
+BOUNDARY_CORNERS := SS TT FF
 
 .PHONY: boundary-table
 
@@ -105,9 +108,26 @@ $(FLAT_BUILD)/$(1)/$(2)/boundary.tsv: $(FLAT_BUILD)/$(1)/$(2)/inputs flow/flat/b
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(BOUNDARY_CORNERS),$(eval $(call boundary_session,$(mode),$(corner)))))
 
+# The table is written whole before its verdict: a group whose need lies outside its budget, in any mode
+# and corner, negative flat slack, or the partition alone short of a budget fails the target.
 boundary-table: flat-sessions $(foreach mode,$(FLAT_MODES),$(foreach corner,$(BOUNDARY_CORNERS),$(FLAT_BUILD)/$(mode)/$(corner)/boundary.tsv))
-	FLAT_OUT=$(FLAT_BUILD) FLAT_MODES="$(FLAT_MODES)" BOUNDARY_SETUP_CORNER=$(BOUNDARY_SETUP_CORNER) \
-	  BOUNDARY_HOLD_CORNER=$(BOUNDARY_HOLD_CORNER) BOUNDARY_BANK_SIGNOFF=$(BOUNDARY_BANK_SIGNOFF) \
-	  python3 flow/flat/boundary_table.py > $(FLAT_BUILD)/boundary_table.rst
-	cat $(FLAT_BUILD)/boundary_table.rst
+	@status=0; FLAT_OUT=$(FLAT_BUILD) FLAT_MODES="$(FLAT_MODES)" BOUNDARY_CORNERS="$(BOUNDARY_CORNERS)" \
+	  BOUNDARY_BANK_SIGNOFF=$(BOUNDARY_BANK_SIGNOFF) \
+	  python3 flow/flat/boundary_table.py > $(FLAT_BUILD)/boundary_table.rst || status=1; \
+	cat $(FLAT_BUILD)/boundary_table.rst; exit $$status
 .NOTPARALLEL: boundary-table
+
+# The same verdict on a table written before: release 1.0's, on layouts whose top had outgrown eleven
+# of the budgets that its partition was closed against, must fail.
+BOUNDARY_RELEASE_TABLE := runs/boundary_table_1.0.rst
+.PHONY: boundary-table-release-check
+boundary-table-release-check:
+	@if python3 flow/flat/boundary_table.py --judge $(BOUNDARY_RELEASE_TABLE); then \
+	  echo "boundary table: release 1.0's table passed the verdict"; exit 1; fi
+	@echo "boundary table: release 1.0's table fails the verdict, as it must"
+
+# The budgets of the partition's constraints, derived from release 1.0's boundary table by the rule of
+# the partition budgets document (Derivation); scan_en is held and keeps its pair.
+.PHONY: derive-budgets
+derive-budgets:
+	python3 flow/flat/derive_budgets.py $(BOUNDARY_RELEASE_TABLE) func scan_en
