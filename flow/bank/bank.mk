@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 
 .PHONY: bank bank-synth bank-floorplan bank-macros bank-pins bank-taps bank-grid bank-scan-swap \
   bank-global-place bank-scan-stitch bank-place bank-views bank-picture bank-content-check \
-  bank-cts bank-cts-repair bank-global-route bank-route bank-finish bank-gds bank-final-views \
+  bank-cts bank-cts-repair bank-global-route bank-route bank-finish bank-gds bank-final-views bank-budget-views \
   bank-routed-picture bank-final bank-signoff
 
 # A stage runs again only when the content of one of its inputs changed: each stage depends on a list
@@ -180,6 +180,27 @@ $(BANK_BUILD)/views/pvb_bank_%.lib: $(BANK_BUILD)/final_views.inputs
 	  > $(BANK_LOGS)/final_views_$*.log 2>&1 || (tail -30 $(BANK_LOGS)/final_views_$*.log; false)
 $(BANK_BUILD)/views/pvb_bank.lef: $(BANK_BUILD)/views/pvb_bank_ss.lib
 
+# Budget views for the top's layout flow (partition budgets document, Holding each side to its share):
+# each timing view with its port arcs moved by the partition's own slack at that port, as the sign-off
+# command's timing of the routed partition gives it, in a run of its own. The views are written again
+# when the content of the layout, the constraints or the configuration changed.
+BANK_BUDGET_SIGNOFF := build/signoff/pvb_bank_budget
+BANK_FUNC_PERIOD_PS := 714
+BANK_SHIFT_PERIOD_PS := 10000
+$(eval $(call bank_inputs,budget_timing,$(BANK_BUILD)/final.def $(BANK_BUILD)/final.v $(BANK_SDC) constraints/pvb_bank_func.sdc \
+  constraints/pvb_bank_shift.sdc signoff/pvb_bank.toml signoff/pvb_bank.limits.toml))
+$(BANK_BUILD)/budget_views/timing.done: $(BANK_BUILD)/budget_timing.inputs
+	@mkdir -p $(@D)
+	$(SIGNOFF) run signoff/pvb_bank.toml --only slack -j 8 --out $(BANK_BUDGET_SIGNOFF) > $(BANK_LOGS)/budget_timing.log 2>&1 \
+	  || (tail -30 $(BANK_LOGS)/budget_timing.log; false)
+	@for mode in func shift; do for corner in SS TT FF; do test -s $(BANK_BUDGET_SIGNOFF)/timing/$$mode/$$corner/sta.tsv \
+	  || { echo "budget views: no timing of $$mode at $$corner in $(BANK_BUDGET_SIGNOFF)"; exit 1; }; done; done
+	@touch $@
+$(BANK_BUILD)/budget_views/pvb_bank_%.lib: $(BANK_BUILD)/views/pvb_bank_%.lib $(BANK_BUILD)/budget_views/timing.done flow/bank/budget_view.py
+	python3 flow/bank/budget_view.py $(BANK_BUILD)/views/pvb_bank_$*.lib \
+	  $(BANK_BUDGET_SIGNOFF)/timing/func/$(shell echo $* | tr a-z A-Z)/sta.tsv \
+	  $(BANK_BUDGET_SIGNOFF)/timing/shift/$(shell echo $* | tr a-z A-Z)/sta.tsv $(BANK_FUNC_PERIOD_PS) $(BANK_SHIFT_PERIOD_PS) $@
+
 # picture of the routed partition
 $(eval $(call bank_inputs,routed_picture,$(BANK_BUILD)/final.def flow/bank/routed_picture.tcl))
 doc/images/pvb_bank_routed.png: $(BANK_BUILD)/routed_picture.inputs
@@ -208,8 +229,10 @@ bank-finish: $(BANK_BUILD)/final.odb
 bank-gds: $(BANK_BUILD)/final.gds
 bank-final-views: $(BANK_BUILD)/views/pvb_bank.lef $(BANK_BUILD)/views/pvb_bank_ss.lib \
   $(BANK_BUILD)/views/pvb_bank_tt.lib $(BANK_BUILD)/views/pvb_bank_ff.lib
+bank-budget-views: $(BANK_BUILD)/budget_views/pvb_bank_ss.lib $(BANK_BUILD)/budget_views/pvb_bank_tt.lib \
+  $(BANK_BUILD)/budget_views/pvb_bank_ff.lib
 bank-routed-picture: doc/images/pvb_bank_routed.png
-bank-final: bank-gds bank-final-views bank-routed-picture
+bank-final: bank-gds bank-final-views bank-budget-views bank-routed-picture
 
 # the sign-off command on the routed partition; it runs for minutes
 bank-signoff: bank-final

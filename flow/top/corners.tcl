@@ -1,6 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/pvb"}]
 set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "build/pvb_bank/views"}]
+# The flow times the partition pins against the budget views, whose port arcs are the complement of the
+# partition's budgets, so that the top is held to its own share of each boundary path; sign-off and flat
+# timing read the real views (partition budgets document, Holding each side to its share).
+set bank_timing [expr {[info exists ::env(BANK_TIMING_VIEWS)] ? $::env(BANK_TIMING_VIEWS) : "build/pvb_bank/budget_views"}]
 set thresholds {LVT RVT SLVT}
 set_thread_count 4
 source tools/layout_hooks.tcl
@@ -16,7 +20,7 @@ foreach corner $corners {
       read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
     }
   }
-  read_liberty -corner $corner $bank_views/pvb_bank_[string tolower $corner].lib
+  read_liberty -corner $corner $bank_timing/pvb_bank_[string tolower $corner].lib
 }
 
 # cells that the repairs leave alone, as in synthesis

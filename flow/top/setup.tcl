@@ -1,6 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/pvb"}]
 set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "build/pvb_bank/views"}]
+# The flow times the partition pins against the budget views, whose port arcs are the complement of the
+# partition's budgets, so that the top is held to its own share of each boundary path; sign-off and flat
+# timing read the real views (partition budgets document, Holding each side to its share).
+set bank_timing [expr {[info exists ::env(BANK_TIMING_VIEWS)] ? $::env(BANK_TIMING_VIEWS) : "build/pvb_bank/budget_views"}]
 set thresholds {LVT RVT SLVT}
 set_thread_count 4
 source tools/layout_hooks.tcl
@@ -12,7 +16,7 @@ foreach vt $thresholds {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
   }
 }
-read_liberty $bank_views/pvb_bank_ss.lib
+read_liberty $bank_timing/pvb_bank_ss.lib
 
 # cells that the repairs leave alone, as in synthesis
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}

@@ -4,7 +4,8 @@ TOP_RTL := $(if $(wildcard designs/pvb.json),$(shell python3 -c 'import json; pr
 TOP_SDC := constraints/pvb_func.sdc constraints/pvb_shift.sdc constraints/pvb_common.sdc
 TOP_SYNTH_SDC := constraints/pvb_synth.sdc
 TOP_SETUP := flow/top/setup.tcl tools/layout_hooks.tcl
-TOP_BANK_VIEWS := $(BANK_BUILD)/views/pvb_bank.lef $(BANK_BUILD)/views/pvb_bank_ss.lib
+# the partition's abstract, and its budget view for timing (partition budgets document)
+TOP_BANK_VIEWS := $(BANK_BUILD)/views/pvb_bank.lef $(BANK_BUILD)/budget_views/pvb_bank_ss.lib
 TOP_THREADS := 4
 OPENROAD ?= openroad
 
@@ -32,7 +33,7 @@ $(eval $(call top_inputs,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(SYNTH_SC
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.inputs
 	@mkdir -p $(TOP_LOGS)
 	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) -threads $(TOP_THREADS) -top pvb -files "$(TOP_RTL)" \
-	  -sdc $(TOP_SYNTH_SDC) -blackboxes pvb_bank -macro_libs $(BANK_BUILD)/views/pvb_bank_ss.lib \
+	  -sdc $(TOP_SYNTH_SDC) -blackboxes pvb_bank -macro_libs $(BANK_BUILD)/budget_views/pvb_bank_ss.lib \
 	  -macro_lefs $(BANK_BUILD)/views/pvb_bank.lef -out $@ -reports $(TOP_BUILD)/reports \
 	  > $(TOP_LOGS)/synth.log 2>&1 || (tail -30 $(TOP_LOGS)/synth.log; false)
 
@@ -81,7 +82,7 @@ $(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/cts.inputs
 
 # repair after the tree, at the slow and the fast corner
 TOP_CORNERS := flow/top/corners.tcl tools/layout_hooks.tcl
-$(eval $(call top_inputs,cts_repair,$(TOP_BUILD)/6_1_cts.odb $(TOP_CORNERS) $(TOP_CLOCK_REPORTS) flow/top/cts_repair.tcl $(TOP_SDC) $(BANK_BUILD)/views/pvb_bank_ff.lib))
+$(eval $(call top_inputs,cts_repair,$(TOP_BUILD)/6_1_cts.odb $(TOP_CORNERS) $(TOP_CLOCK_REPORTS) flow/top/cts_repair.tcl $(TOP_SDC) $(BANK_BUILD)/budget_views/pvb_bank_ff.lib))
 $(TOP_BUILD)/6_2_cts_repair.odb: $(TOP_BUILD)/cts_repair.inputs
 	$(call top_stage,cts_repair)
 
