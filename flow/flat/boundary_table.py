@@ -192,7 +192,8 @@ for mode in modes:
                 if path is None:
                     fail(f"{mode} {corner}: no {check} path record for {bus}")
                 lowest = min(flat)[0] if flat else None
-                if (lowest is None) != (path[0] is None) or (lowest is not None and abs(lowest - path[0]) > 0.05):
+                # both figures are rounded to 0.1 ps on their own, so they may differ by that much
+                if (lowest is None) != (path[0] is None) or (lowest is not None and abs(lowest - path[0]) > 0.1 + 1e-6):
                     fail(f"{mode} {corner} {check} {bus}: worst pin slack {figure(lowest)} ps, worst path {figure(path[0])} ps")
                 if path[1] == "boundary" and lowest is not None:
                     worst[check] = min(worst.get(check, lowest), lowest)
@@ -207,7 +208,7 @@ for mode in modes:
         # The flat timing check's own worst boundary path must be one of these.
         for check in ("setup", "hold"):
             timed = flat_boundary(os.path.join(out, mode, corner, "timing.tsv"), check)
-            if check not in worst or worst[check] > timed + 0.05:
+            if check not in worst or worst[check] > timed + 0.1 + 1e-6:
                 fail(f"{mode} {corner} {check}: flat timing's worst boundary path has {timed:.1f} ps, "
                      f"and no partition pin carries it ({figure(worst.get(check))} ps)")
 
