@@ -102,3 +102,39 @@ proc timing_report {file} {
   close $out
   puts [exec cat $file]
 }
+
+# Port registers of clk, as sign-off takes them: the flops that a top input reaches, or that reach a
+# top output, through logic alone. For each, its clock arrival at a corner less the mean arrival of
+# every clk flop there, both midway between early and late: {pin offset}. Sign-off holds each within
+# 5% of the period (35.7 ps) at every corner.
+proc port_register_offsets {scene} {
+  set flops [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ *DFF*" *] -filter "name == CLK"]
+  set flops [concat $flops [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*" *] -filter "name == CLK"]]
+  set arrivals [clock_arrivals $scene clk $flops]
+  if {![dict size $arrivals]} {
+    error "port registers: no clk flop found at $scene"
+  }
+  set middles [lmap times [dict values $arrivals] { expr {([lindex $times 0] + [lindex $times 1]) / 2} }]
+  set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+  set ports {}
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    dict set ports [get_full_name $cell]/CLK 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    dict set ports [get_full_name [get_cells -of_objects $pin]]/CLK 1
+  }
+  set found {}
+  dict for {name times} $arrivals {
+    if {[dict exists $ports $name]} {
+      dict set found $name [expr {([lindex $times 0] + [lindex $times 1]) / 2 - $mean}]
+    }
+  }
+  if {![dict size $found]} {
+    error "port registers: none found at $scene"
+  }
+  return $found
+}

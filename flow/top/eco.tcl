@@ -58,6 +58,35 @@ puts "eco: [llength $widened] nets across a partition row widened"
 
 global_route -start_incremental
 
+# Sign-off holds each port register's clock within 35.7 ps of the mean arrival at every corner; it read
+# u_grid_out.link_valid 45.3 ps late at SS in top-signoff-8, behind a leaf buffer of the tree that
+# drove it alone and took 51 ps on a 68 ps slew. A port register more than 28 ps late at the slow
+# corner, behind a buffer that drives it alone, takes that buffer's input net, and the buffer goes.
+set moved {}
+dict for {name offset} [port_register_offsets [lindex $corners 0]] {
+  if {$offset <= 28.0} {
+    continue
+  }
+  lassign [split $name /] inst_name
+  set iterm [[$block findInst $inst_name] findITerm CLK]
+  set leaf [$iterm getNet]
+  set driver [$leaf getFirstOutput]
+  set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  if {$buffer eq "NULL" || [llength [$leaf getITerms]] != 2 || ![string match BUF* [[$buffer getMaster] getName]]} {
+    puts [format "eco: port register %s %.1f ps late at %s, not behind a buffer of its own; left as it is" \
+      $name $offset [lindex $corners 0]]
+    continue
+  }
+  set input [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $leaf
+  lappend moved $name
+  puts [format "eco: port register %s %.1f ps late at %s, moved onto %s" $name $offset [lindex $corners 0] [$input getName]]
+}
+puts "eco: [llength $moved] port registers moved up the tree"
+
 # Slew is kept 5% inside the limits. Hold is met on these parasitics, which are sign-off's, with the
 # constraints' uncertainty and no further margin. The margin is just under zero, as on the routes:
 # at zero the repair also padded 1,790 ends that met narrowly, with 1,386 buffers (top-route-14).

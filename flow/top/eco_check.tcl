@@ -17,7 +17,30 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 set_case_analysis 0 [get_ports scan_en]
 clock_report $build/reports/eco_clock.txt
 
-# The stage fails on negative slack at either corner or on any pin over a limit.
+# port registers against the mean clock arrival, as sign-off holds them: within 35.7 ps at each corner
+set port_misses 0
+set out [open $build/reports/eco_port_registers.txt w]
+foreach corner $corners {
+  set offsets [port_register_offsets $corner]
+  set worst_pin ""
+  set worst_offset 0.0
+  dict for {pin offset} $offsets {
+    if {abs($offset) > abs($worst_offset)} {
+      set worst_pin $pin
+      set worst_offset $offset
+    }
+    if {abs($offset) > 35.7} {
+      incr port_misses
+      puts $out [format "%s %s %.1f" $corner $pin $offset]
+    }
+  }
+  puts [format "eco check: %d port registers at %s, the farthest %s at %+.1f ps from the mean" \
+    [dict size $offsets] $corner $worst_pin $worst_offset]
+}
+close $out
+
+# The stage fails on negative slack at either corner, on any pin over a limit, or on a port register
+# over 35.7 ps from the mean arrival.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set over [expr {[file size $build/reports/eco_electrical.txt] > 0}]
@@ -25,4 +48,7 @@ puts [format "eco check: setup %.1f ps, hold %.1f ps, electrical violators %s" $
   [expr {$over ? "listed in $build/reports/eco_electrical.txt" : "none"}]]
 if {$setup_slack < 0 || $hold_slack < 0 || $over} {
   error "ECO timing missed on extracted wires"
+}
+if {$port_misses} {
+  error "ECO missed: $port_misses port registers over 35.7 ps from the mean arrival ($build/reports/eco_port_registers.txt)"
 }
