@@ -3,21 +3,23 @@ Partition budgets
 
 The partition ``pvb_bank`` is hardened once and placed eight times in the top ``pvb``. Every
 port of the partition is registered at its north edge, and the register at the other end of
-each port stands in the top's band. The partition is timed alone against an input and an
-output delay at each pin, which split the 694 ps left after setup uncertainty between the top's
-share of each boundary path and its own. This document gives those budgets, the reference from
-which they count, their derivation from the placed top and its clock tree, and the slack of
-each port group in flat timing on the final layouts.
+each port stands in the top's band. Each boundary path is shared between the two levels by one
+budget pair for each port group: an input or output delay at each pin, counted from the
+partition's reference clock. The budgets are a contract. The partition meets each budget alone,
+in its own sign-off. The top meets its share of the same paths, the budget less what the top's
+path needs. Flat timing then meets, with each side's margin. This document gives the budgets,
+their derivation from the top of release 1.0, the reference from which they count, the method
+by which the top's layout flow is held to its share, and the check of both shares in flat
+timing on the final layouts.
 
 Budgets
 -------
 
-The partition's constraints hold one budget pair for each group of ports, in both modes (``func``
-at 714 ps and ``shift`` at 10 ns), and its sign-off configuration holds the same figures for the
-port budget check. Each maximum is the largest input or output delay that the placed top's paths
-to the group's pins need, and each minimum the smallest that they give for hold, at SS and FF, as
-derived below from the layouts of an earlier declaration of release 1.0, built at ``c07b7b8``
-(``top-signoff-5``, ``flat-timing-4``), rounded outwards to the picosecond.
+The partition's constraints hold one budget pair for each group of ports, in both modes
+(``func`` at 714 ps and ``shift`` at 10 ns), and its sign-off configuration holds the same
+figures for the port budget check. ``flow/flat/derive_budgets.py`` (``make derive-budgets``)
+derived them from the boundary table of release 1.0 (``runs/boundary_table_1.0.rst``, written by
+``make boundary-table`` in its release run), as Derivation below gives.
 
 .. list-table::
    :header-rows: 1
@@ -30,53 +32,53 @@ derived below from the layouts of an earlier declaration of release 1.0, built a
      - Register at the top's end
    * - ``req_valid``
      - in
-     - 376
-     - 38
+     - 491
+     - 18
      - request registers of the bank-column slice (``u_xbar.gen_slice[c].gen_bank[r]``)
    * - ``req_op``
      - in
-     - 241
-     - 32
+     - 376
+     - 16
      - the same
    * - ``req_voxel``
      - in
-     - 465
-     - 39
+     - 513
+     - 19
      - the same
    * - ``req_beat``
      - in
-     - 406
-     - 50
+     - 523
+     - 38
      - the same
    * - ``req_frac_x``, ``req_frac_y``, ``req_frac_z``
      - in
-     - 170, 182, 176
-     - 27, 27, 24
+     - 353, 338, 338
+     - 15, 16, 14
      - the same
    * - ``req_sel_x``, ``req_sel_y``, ``req_sel_z``
      - in
-     - 153, 158, 170
-     - 28, 27, 31
+     - 349, 342, 408
+     - 18, 12, 20
      - the same
    * - ``req_outside``
      - in
-     - 392
-     - 29
+     - 523
+     - 16
      - the same
    * - ``req_data``
      - in
-     - 442
-     - 19
+     - 464
+     - 17
      - the same
    * - ``rst_n``
      - in
-     - 384
-     - 31
+     - 449
+     - 22
      - reset pipeline flop of the slice (``u_xbar.bank_reset_q[c]``)
    * - ``scan_in``
      - in
-     - 358
-     - 124
+     - 490
+     - 63
      - pipeline flops beside the south scan pins (``gen_scan_pipe[n].to_bank``)
    * - ``scan_en``
      - in
@@ -85,13 +87,13 @@ derived below from the layouts of an earlier declaration of release 1.0, built a
      - the unit's pin through its buffer tree; held by case analysis, no figure derived
    * - ``rsp_valid``
      - out
-     - 292
-     - -12
+     - 406
+     - -36
      - column registers of the slice (``u_reduce.gen_column[c]``)
    * - ``rsp_sat``
      - out
-     - 356
-     - 6
+     - 405
+     - -29
      - the same
    * - ``rsp_data``
      - out
@@ -100,406 +102,386 @@ derived below from the layouts of an earlier declaration of release 1.0, built a
      - the same, through the column add of the north and south banks
    * - ``scan_out``
      - out
-     - 402
-     - 8
+     - 427
+     - -18
      - pipeline flops beside the south scan pins (``gen_scan_pipe[n].from_bank``)
 
-A negative minimum on an output asks the partition to hold its output past the reference clock
+An input's maximum is the latest that the top may deliver after the reference clock, and its
+minimum the earliest. An output's maximum is the part of the cycle that the top's path from the
+pin takes, and a negative minimum asks the partition to hold its output past the reference clock
 by that much more than the hold uncertainty: ``rsp_data`` may change no sooner than 37 ps after
-it at FF. A positive minimum on an input tells the partition that the top's path delivers no
-sooner than that, which spares the request paths the hold buffers that a minimum of 0 put on them.
+it at FF.
 
 ``scan_en`` is held constant by case analysis in both modes at both levels, so none of its
 paths is timed at sign-off and flat timing gives no figure for it. It keeps the specification's
 first estimate, 400 and 0 ps, which the layout flow reads for its buffer tree and hold repair;
 the flow leaves ``scan_en`` free and times no setup from it.
 
-The specification (Timing budgets) first set 400 ps for every input and 450 ps for every output,
-from estimates made before any layout. Those figures stood in the constraints of the earlier
-declaration of release 1.0 (``fbe0dae``, since withdrawn), and the partition's first closure was
-made against them.
+Derivation
+----------
+
+The boundary table gives, for each group and check, the budget that the partition was closed
+against, the budget that the top's paths need (``needed``: the budget that would leave the
+partition alone with the slack that the group's worst pin has in flat timing), the worst flat
+slack, and the partition's worst slack alone on the same pins. The room of a group is the span
+of budgets within which both sides met on those layouts:
+
+- setup: room = max + alone - needed. The top meets at any maximum from its need up, and the
+  partition at any maximum up to its own budget plus its slack alone.
+- hold: room = alone + needed - min, the same for the minimum, downwards.
+
+Where one pin is the worst for both sides, the room is that pin's flat slack. The rule gives
+each side half of each group's room, rounded to the picosecond in the partition's favour:
+max = floor(needed + room / 2), min = ceil(needed - room / 2). Where either room of a group is
+narrower than twice the least that each side keeps, 3 ps, no budget gives both sides that much
+on those layouts, and the group keeps the pair that the partition was closed against. That is
+``rsp_data`` alone: the top's worst setup pin (``u_bank7`` bit 90, needing 531.5 ps) and the
+partition's (bit 159, 23.6 ps alone at 511 ps) differ, so the room is 3.1 ps while the worst flat
+slack is 14.9 ps. Its window inside the partition, between setup at SS under the maximum and
+hold at FF under the minimum, is the narrower of the two sides': a partition closed against the
+midpoint of the room (533 and -40 ps) missed setup on its response outputs by 43 ps, after hold
+repair had padded them for the later hold (``bank-budget-19``). The top's side of the column add
+has cells to resize and paths to shorten, so the top closes the difference, held to the budget
+by its flow (below).
+
+The output of ``make derive-budgets``; top and alone are each side's margin at the new budget on
+the layouts of release 1.0, in ps:
+
+.. generated by flow/flat/derive_budgets.py (make derive-budgets)
+
+===========  ======  =====  =====  ======  ======  =====  =====  ======  ======
+group        dir     max    room   top     alone   min    room   top     alone
+===========  ======  =====  =====  ======  ======  =====  =====  ======  ======
+req_beat     input     523  121.1    60.4    60.7     38   55.1    27.5    27.6
+req_data     input     464   70.7    34.5    36.2     17   36.6    17.7    18.9
+req_frac_x   input     353  367.8   183.5   184.3     15   49.6    24.4    25.2
+req_frac_y   input     338  353.8   176.6   177.2     16   46.1    22.6    23.5
+req_frac_z   input     338  351.2   175.1   176.1     14   50.2    24.3    25.9
+req_op       input     376  352.6   176.0   176.6     16   46.8    22.6    24.2
+req_outside  input     523   40.5    19.3    21.2     16   45.4    22.3    23.1
+req_sel_x    input     349  386.0   192.6   193.4     18   51.2    25.1    26.1
+req_sel_y    input     342  345.0   171.9   173.1     12   61.9    30.8    31.1
+req_sel_z    input     408  269.9   134.8   135.1     20   54.3    26.4    27.9
+req_valid    input     491  113.0    55.8    57.2     18   58.6    28.8    29.8
+req_voxel    input     513   67.8    33.1    34.7     19   46.9    22.8    24.1
+rsp_data     output    511    3.1   -20.5    23.6    -29   15.5    -3.7    19.2
+rsp_sat      output    405  225.6   112.1   113.5    -29   52.2    25.7    26.5
+rsp_valid    output    406  196.1    97.4    98.7    -36   53.5    26.3    27.2
+rst_n        input     449  187.4    93.4    94.0     22   57.8    28.0    29.8
+scan_en      input     400  -      -       -           0  -      -       -
+scan_in      input     490  129.0    63.7    65.3     63  114.6    57.0    57.6
+scan_out     output    427  130.5    65.0    65.5    -18   80.6    40.2    40.4
+===========  ======  =====  =====  ======  ======  =====  =====  ======  ======
+
+Holding each side to its share
+------------------------------
+
+The partition is closed against the budgets alone: its constraints hold them, its layout flow
+repairs to them, and its sign-off checks them (slack and the port budget check). The top is held
+to its share in its own layout flow. The flow times the partition pins against budget views
+(``flow/bank/budget_view.py``, ``make bank-budget-views``): each of the partition's timing views
+with every port arc moved by the partition's own slack at that port, as the sign-off command's
+timing of the routed partition gives it in a run of its own (``signoff run --only slack``, in
+``build/signoff/pvb_bank_budget``), and by the least that the top keeps:
+
+- an input's setup and hold constraint: later by the partition's setup or hold slack at that
+  input, plus the least;
+- an output's late clock-to-output: later by the partition's setup slack, plus the least;
+- an output's early clock-to-output: earlier by the partition's hold slack, plus the least.
+
+Timed against such a view, a partition pin shows the slack that the real view gives, which
+stands for flat timing, less the partition's share: the top's own share, which is the budget
+less the need of the boundary table. The flow repairs to a slack of zero, so the top keeps the
+least of every boundary path: 3 ps of setup and 6 ps of hold. Scan ports are timed only in the
+shift mode, and their setup slack is taken at the func period. ``scan_en`` keeps the real view's
+arcs. Everything else in the view is the real view's: pins, capacitances, output slews, and the
+clock tree paths on which the top's tree is balanced. Synthesis, placement, the tree, every
+repair and the ECO stages of the top read the budget views. The real views stay for the top's
+sign-off, flat timing and the unit's own views.
+
+With this method, rebuilding the partition moves the views by its new slack, and the top's flow
+then keeps to what remains; rebuilding the top cannot take the partition's share, since the
+view has already spent it. The top's flow therefore waits for the partition's sign-off timing.
+
+The method was chosen on the layouts of release 1.0, by timing that top against each candidate
+view built from that release's partition and budgets, and comparing each pin's slack with its
+share in the boundary table of the same run (budget less need), over the 5,040 partition pins
+(``budget-view-1`` and ``budget-view-2``; differences in ps, positive where the view gave the top
+more than its share):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - View
+     - inputs, setup
+     - inputs, hold
+     - outputs, setup
+     - outputs, hold
+   * - each arc at the complement of its budget from the reference clock, derates off
+     - -16.5 to 4.3
+     - -11.3 to -2.1
+     - -20.2 to 27.9
+     - 13.9 to 42.1
+   * - each arc moved by the partition's slack (chosen), no least
+     - -0.1 to 0.3
+     - -0.4 to 0.0
+     - -13.1 to -2.1
+     - -23.9 to 7.1
+
+The complement of the budgets, counted from the reference register's clock as the partition's
+sign-off times it, gave the top up to 42 ps of output hold that flat timing does not give. The
+layout flow's timing of the partition differs from its sign-off on the clock gates' arcs, which
+sign-off reads without their conditions; the response registers and the reference register both
+stand behind clock gates. Moving the real view by the partition's own slack carries no such
+term: the inputs agree within 0.4 ps, and the outputs' setup errs on the top's side. The outputs'
+hold read up to 7.1 ps in the top's favour, on ``rsp_data`` pins far from the worst; the least of
+hold (6 ps) covers most of that, and ``make boundary-table`` judges what remains.
 
 Reference
 ---------
 
 Each budget counts from the clock at the partition's register nearest the mean clock arrival of
-its own flops, as the sign-off command's helper chooses it at each mode and corner. On the layout
-of ``bank-budget-18`` (``bank-signoff-8``) the flops are reached at 191.1 ps early to 257.6 ps late
-at SS, 225.5 ps on average over the midpoints (the flow's clock report on sign-off's extraction),
-and the budgets count from the registers below. The timer takes the late arrival at the reference
-for an input's setup and the early one for an output's setup. Timed alone at SS, the reference is
-reached at 207.4 ps early and 243.9 ps late, so a ``req_voxel`` bit may reach its pin until
-708.9 ps (243.9 + 465), and an ``rsp_data`` bit must reach its pin by 390.4 ps
-(714 + 207.4 - 20 - 511).
+its own flops, as the sign-off command's helper chooses it at each mode and corner. The timer
+takes the late arrival at the reference for an input's setup and the early one for an output's
+setup. On the partition of release 1.1 (``bank-signoff-9``) the budgets count from the
+registers below, with the arrivals that a session of the flow's scripts reads at them on the
+same layout and extraction. So at SS a ``req_voxel`` bit may reach its pin until 733.9 ps
+(220.9 + 513), and an ``rsp_data`` bit must reach its pin by 373.2 ps (714 + 190.2 - 20 - 511).
 
 ======  ==================================================  ==========================
 Corner  Reference register                                  Early, late arrival (ps)
 ======  ==================================================  ==========================
-SS      ``u_devox.g_lane[10].vector_sum_q[26]$_DFF_P_``     207.4, 243.9
-TT      ``u_devox.g_lane[10].vector_carry_q[28]$_DFF_P_``   163.1, 190.4
-FF      ``u_devox.g_lane[10].vector_carry_q[1]$_DFF_P_``    140.1, 162.6
+SS      ``u_devox.voxel_sums_q[170]$_SDFF_PP0_``            190.2, 220.9
+TT      ``u_devox.g_lane[3].vector_carry_q[20]$_DFF_P_``    147.4, 171.5
+FF      ``g_response[1].response_q[40]$_SDFF_PP0_``         125.1, 145.4
 ======  ==================================================  ==========================
 
-The derivation below was made on the layouts of the earlier declaration, where the partition's flops
-were reached at 196 to 216 ps at SS, 203.9 ps on average (``bank-signoff-4``).
-
-The top's own port budgets count the same way from the top's flops. On the top of release 1.0 they
-count at SS from ``u_feat_out.gen_entry[4].entry_q[237]$_DFF_P_`` for ``clk``, against a mean
-arrival of 429.3 ps, and from ``u_ahb_regs.count_pts0[21]$_DFFE_PP_`` for ``hclk``, against
-227.2 ps (``top-signoff-7``). On the top that the budgets were derived from they counted from
-``u_feat_out.gen_entry[12].entry_q[233]$_DFF_P_`` at 404.8 ps and ``u_ahb_regs.origin_y[5]$_DFFE_PP_``
-at 179.2 ps (``top-signoff-4``).
-
-Clock arrival at the partition pins
------------------------------------
-
-The top's tree reaches each partition's ``clk`` pin through its root gate, and the partition's own
-tree then adds about 204 ps (``bank-signoff-4``). The top's tree is balanced so that the
-partition's flops come out level with the top's.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Arrival at SS, without derate
-     - ps
-     - Run
-   * - partition ``clk`` pins, first buffer inside
-     - 210 to 228
-     - ``flat-timing-3`` inputs
-   * - partition flops, from the ``clk`` pin
-     - 196 to 216
-     - ``bank-signoff-4``
-   * - partition flops, from the unit's ``clk`` pin
-     - 398.4 to 427.8
-     - ``flat-timing-3`` clock record
-   * - top flops, from the unit's ``clk`` pin
-     - 380.2 to 438.3
-     - ``flat-timing-3`` clock record
-   * - partition reference register in the eight instances
-     - 397.1 to 425.3
-     - ``flat-timing-3`` inputs
-
-With the 5% derate, the reference register of the eight instances is reached at 377.3 to 386.4
-ps early and 437.0 to 446.5 ps late. The request registers that drive the worst request pins are
-clocked 4.7 to 20.6 ps before it (late against late) and the reset flop 2.2 ps after it, the
-column registers up to 15.4 ps before it (early against early), and the scan pipeline flops
-beside the south pins up to 9.7 ps before it.
-
-Derivation
-----------
-
-An input budget must cover, counted from the reference register's late clock, the launch
-register's clock offset, its clock-to-output time under the load of a long wire, and the wire and
-repeaters to the pin. An output budget must cover the offset of the capturing register's clock,
-the top's logic and wire from the partition's driver to that register, and its setup time, less
-the common clock path that the timer credits back. Both must also cover what the partition
-cannot see when it is timed alone. It assumes a BUFx4 driver at each input and a 10 fF load on
-each output, while the top's long wires give slower edges and larger loads, and its clock
-derate covers only its own tree, while in flat timing the derate spans the top's tree as well.
-
-The terms below were read from the worst path through the worst pin of each group, in a timing
-session on the inputs of ``flat-timing-3``, and the distances from the register to the pin, in x
-plus y, on the layout of ``top-signoff-4``. Over the latest pin of each input group in each
-instance, a straight-line fit of the top's wire and repeater delay against distance gives 136 ps
-plus 0.48 ps/um at SS (37 paths of 58 to 433 um). The needed figure is the
-budget that gives the partition, timed alone, the slack that the worst pin of the group has in
-flat timing, so it holds every term above. The rest is the needed figure less the named terms.
-All figures are at SS, in ps.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 8 8 12 12 8 7 8 7
-
-   * - Group
-     - Worst pin
-     - Distance (um)
-     - Clock offset
-     - Clock to output, or top logic
-     - Wire and repeaters
-     - Setup less credit
-     - Rest
-     - Needed
-     - Budget
-   * - ``req_data``
-     - ``u_bank3`` bit 30
-     - 215
-     - -6.8
-     - 94.6
-     - 330.7
-     -
-     - 22.5
-     - 441.0
-     - 442
-   * - ``req_voxel``
-     - ``u_bank7`` bit 3
-     - 262
-     - -4.8
-     - 109.8
-     - 332.6
-     -
-     - 26.9
-     - 464.5
-     - 465
-   * - ``req_valid``
-     - ``u_bank3``
-     - 207
-     - -20.6
-     - 105.8
-     - 276.8
-     -
-     - 13.7
-     - 375.7
-     - 376
-   * - ``req_outside``
-     - ``u_bank7``
-     - 161
-     - -8.7
-     - 94.3
-     - 300.5
-     -
-     - 5.9
-     - 392.0
-     - 392
-   * - ``req_beat``
-     - ``u_bank7``
-     - 268
-     - -4.7
-     - 93.6
-     - 297.0
-     -
-     - 19.3
-     - 405.2
-     - 406
-   * - ``req_op``, ``req_frac_*``, ``req_sel_*``
-     - ``u_bank7`` ``req_op`` bit 0
-     - 78
-     - -16.1
-     - 109.9
-     - 136.2
-     -
-     - 10.9
-     - 240.9
-     - 241 (``req_op``)
-   * - ``rst_n``
-     - ``u_bank3``
-     - 178
-     - 2.2
-     - 95.2
-     - 265.9
-     -
-     - 20.7
-     - 384.0
-     - 384
-   * - ``scan_in``
-     - ``u_bank0`` bit 0
-     - 378
-     - -9.7
-     - 70.6
-     - 302.1
-     -
-     - -5.7
-     - 357.3
-     - 358
-   * - ``rsp_data``
-     - ``u_bank7`` bit 50
-     - 113
-     - 8.1
-     - 445.2
-     - (in the logic)
-     - 12.0
-     - 44.7
-     - 510.0
-     - 511
-   * - ``rsp_sat``
-     - ``u_bank7``
-     - 249
-     - 15.4
-     - 274.5
-     - (with the logic)
-     - 18.8
-     - 46.5
-     - 355.2
-     - 356
-   * - ``rsp_valid``
-     - ``u_bank3``
-     - 179
-     - 4.3
-     - 228.3
-     - (with the logic)
-     - 6.9
-     - 52.2
-     - 291.7
-     - 292
-   * - ``scan_out``
-     - ``u_bank4`` bit 2
-     - 463
-     - 4.0
-     - 325.0
-     - (with the logic)
-     - 10.6
-     - 62.1
-     - 401.7
-     - 402
-
-For an output, the fifth column holds the top's whole path from the partition's driver to the
-capturing register's data pin, wire included. The ``rsp_data`` path is the column add, about 13
-cells of carry chain from the partition pin to ``u_reduce.gen_column[c].sum_q``, 445 ps at SS over
-113 um of wire. A negative rest, as on ``scan_in``, means that the partition alone sees that pin
-later than flat timing does.
-
-The specification (Timing budgets) first set 400 and 450 ps from estimates of 50 ps of
-clock-to-output, 150 ps for 100 um of band wire, 120 ps of skew and 130 ps for the column add.
-On the placed top the skew term is small (-21 to +15 ps), but the request registers stand up to
-268 um from their pins, drive them at 94 to 110 ps and reach them 136 to 333 ps later, and the
-column add takes about 445 ps. The needed figures of the boundary table (below, for the layouts
-of ``c07b7b8``) therefore replaced the estimates, each rounded outwards to the picosecond:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 16 16 38
-
-   * - Group
-     - Needed (ps)
-     - Budget (ps)
-     - Against the first estimate
-   * - ``req_voxel``, ``req_data``, ``req_beat``, max
-     - 464.5, 441.0, 405.2
-     - 465, 442, 406
-     - 65, 42 and 6 ps more than 400
-   * - ``rsp_data``, max and min
-     - 510.0, -28.2
-     - 511, -29
-     - 61 ps more than 450, and held 29 ps longer than a minimum of 0 asks
-   * - ``rsp_valid``, min
-     - -11.2
-     - -12
-     - held 12 ps longer
-   * - the other groups, max
-     - 152.6 to 401.7
-     - 153 to 402
-     - less than 400 or 450
-   * - every input, min
-     - 19.8 to 124.1
-     - 19 to 124
-     - more than 0: the top delivers no sooner
-
-The needed figure is the budget that gives the partition, timed alone, the slack that the worst
-pin of the group has in flat timing. A partition closed against its budgets therefore closes the
-boundary in flat timing too, as long as the top's share of each path stays as it was when the
-figures were taken; the flat timing of the final layouts below checks that.
-
-The partition was closed against these budgets in ``bank-budget-18`` (record
-``runs/pvb_bank_budgets.rst``), after seventeen rebuilds. The budgets themselves were never the
-limit: the port paths kept slack in every one of them. What failed first was the sum SRAMs'
-read-modify-write loop inside the partition, from one SRAM through the add into another, whose
-slack turns on how much clock path the two SRAMs share and on how the tree comes out on the routed
-wires; then the window that ``rsp_data`` keeps between setup at SS under 511 ps and hold at FF
-under -29 ps. The flow now gives the sum SRAMs a clock branch of their own (one buffer for each
-logic column's four SRAMs), builds the tree with no skew on purpose and evens it out on the first
-global routes, buffers the scan inputs at their ports, and ends in an ECO stage on sign-off's
-extraction that lengthens the response outputs short of hold and repairs the rest. The top, rebuilt
-on the new views, kept its own input paths only once its tree was held to 30 ps of skew
-(``top-route-20``).
+The partition's own tree is shorter than release 1.0's (the mean arrival at SS is 205.6 ps,
+against 225.5 ps): the top's tree reaches its ``clk`` pins that much later, balanced on the
+clock tree paths of the partition's views, so the budgets keep their meaning at the top.
 
 Flat timing of the boundary
 ---------------------------
 
 ``make boundary-table`` times every partition pin in sessions of its own on the same inputs as
-``make flat-timing``, and prints, for each port group, the worst pin over the eight instances: setup
-at SS and hold at FF in flat timing, the partition's worst slack in its own sign-off run on the same
-pins, and the needed budget. The tables below are its output for ``flat-timing-6``, in the release
-run of release 1.0, on the layouts closed against the budgets above (the top of ``top-signoff-7``
-with that run's parasitics and resolved constraints, and the partition of ``bank-signoff-8``),
-copied from the file that flow/flat/boundary_table.py writes. The same layouts, built before in a
-scratch checkout, gave the same table (``flat-timing-5``). ``scan_en`` is held in both modes, so no
-path through it is timed. The last table gives the derated arrival at the partition's reference
-register in each instance.
+``make flat-timing``, one for each mode and each of SS, TT and FF, and writes, for each port
+group, the worst pin over the eight instances: setup and hold in flat timing, the partition's
+worst slack in its own sign-off run on the same pins, and the needed budgets. It then judges the
+table: a group whose need lies outside its budget (a needed maximum above the budget's maximum,
+or a needed minimum below its minimum), a negative flat slack, or a negative slack of the
+partition alone fails the target. ``make boundary-table-release-check``, one of the landing
+checks, gives the same verdict on release 1.0's table and must see it fail; it finds the eleven
+groups that the top of release 1.0 had outgrown.
 
-Every group meets in flat timing, setup by 14.9 ps or more at SS and hold by 17.2 ps or more at FF,
-both on ``rsp_data``. The needed figures of this top, though, are not those that the budgets were
-taken from: the top was placed and its tree built again on the new views, and its share of the
-paths into eleven groups grew past their budgets: the maximum of ``req_outside`` (503.7 against
-392 ps), ``req_sel_z`` (273.2 against 170), ``scan_in`` (426.3 against 358), ``req_beat`` (462.6
-against 406), ``req_valid`` (435.2 against 376), ``rsp_data`` (531.5 against 511), ``rsp_valid``
-(308.6 against 292), ``req_voxel`` (479.9 against 465), ``req_sel_y`` and ``req_sel_x`` (by 12.1
-and 3.4 ps), and the minimum of ``rsp_data`` (-32.7 against -29 ps), ``rsp_sat`` (-3.3 against 6)
-and ``scan_in`` (120.0 against 124). The boundary closes there because the partition keeps slack
-of its own beyond its budgets on those pins (the ``alone`` column). The budgets are therefore
-exactly those derived from the top of the earlier declaration, and not yet those of the top of
-release 1.0; a further round of derivation and closure is needed to bring the two together.
+The tables below are its output in the first release run of release 1.1 (``flat-timing-8``), on
+the partition of ``bank-signoff-9`` and the top of ``top-signoff-8`` with that run's parasitics and
+resolved constraints, copied from the file that flow/flat/boundary_table.py writes; the same
+layouts in a scratch checkout gave the same file (``flat-timing-7``). ``scan_en`` is held in both
+modes, so no path through it is timed. The last table gives the derated arrival at the partition's
+reference register in each instance.
+
+Every group's needs lie within its budgets in both modes at every corner, the eleven that release
+1.0's top had outgrown among them (``req_outside`` now needs 381.6 of its 523 ps). The closest are ``rsp_data``: at SS the top needs 493.7 of its 511 ps (17.3 ps in hand)
+and the partition alone keeps 21.6 ps; at FF the top needs the outputs held to -15.8 ps against
+the budget's -29 (13.2 ps in hand) and the partition keeps 17.9 ps. The least that the partition
+keeps alone on any group is 10.2 ps of hold on ``req_data`` at FF, and flat timing's worst boundary
+slack is 46.4 ps of setup at SS and 26.9 ps of hold at FF.
 
 .. generated by flow/flat/boundary_table.py (make boundary-table)
 
-func: setup at SS, hold at FF, in ps
+func at SS: setup and hold, in ps
 
 ===========  ======  =====  ======  =====  =====  =====  ======  =====  =====
 port         dir     max    needed  flat   alone  min    needed  flat   alone
 ===========  ======  =====  ======  =====  =====  =====  ======  =====  =====
-req_beat     input   406.0  462.6   121.1  177.7  50.0   65.5    55.1   39.6
-req_data     input   442.0  429.5   101.6  58.2   19.0   34.7    44.0   20.9
-req_frac_x   input   170.0  169.5   369.4  367.3  27.0   39.4    49.6   37.2
-req_frac_y   input   182.0  161.4   366.6  333.2  27.0   38.6    46.1   34.5
-req_frac_z   input   176.0  162.9   356.7  338.1  24.0   38.3    56.4   35.9
-req_op       input   241.0  200.0   352.8  311.6  32.0   38.6    46.8   40.2
-req_outside  input   392.0  503.7   40.5   152.2  29.0   38.3    45.4   36.1
-req_sel_x    input   153.0  156.4   386.0  389.4  28.0   43.1    51.2   36.1
-req_sel_y    input   158.0  170.1   345.0  357.1  27.0   42.8    61.9   46.1
-req_sel_z    input   170.0  273.2   269.9  373.1  31.0   46.4    54.3   38.9
-req_valid    input   376.0  435.2   113.0  172.2  38.0   46.8    58.6   49.8
-req_voxel    input   465.0  479.9   70.0   82.7   39.0   41.8    46.9   44.1
-rsp_data     output  511.0  531.5   14.9   23.6   -29.0  -32.7   17.2   19.2
-rsp_sat      output  356.0  292.9   225.6  162.5  6.0    -3.3    52.2   61.5
-rsp_valid    output  292.0  308.6   196.1  212.7  -12.0  -9.7    53.5   51.2
-rst_n        input   384.0  355.6   187.4  159.0  31.0   50.0    57.8   38.8
+req_beat     input   523.0  392.4   204.1  73.5   38.0   120.1   106.0  23.9
+req_data     input   464.0  413.2   138.7  76.8   17.0   89.8    109.3  27.8
+req_frac_x   input   353.0  175.4   387.5  200.5  15.0   90.3    111.0  35.5
+req_frac_y   input   338.0  186.2   368.1  216.3  16.0   88.6    109.4  36.8
+req_frac_z   input   338.0  178.5   373.8  213.6  14.0   92.4    124.1  45.7
+req_op       input   376.0  281.9   294.3  189.6  16.0   94.0    110.9  31.7
+req_outside  input   523.0  381.6   183.9  42.5   16.0   98.8    118.8  36.0
+req_sel_x    input   349.0  168.7   396.2  215.9  18.0   95.7    116.7  39.0
+req_sel_y    input   342.0  184.1   370.4  212.5  12.0   94.1    125.6  43.5
+req_sel_z    input   408.0  295.3   268.7  156.0  20.0   96.1    117.9  41.8
+req_valid    input   491.0  350.2   230.3  89.5   18.0   117.2   131.8  32.6
+req_voxel    input   513.0  411.9   154.9  51.0   19.0   89.7    100.2  24.9
+rsp_data     output  511.0  493.7   46.4   21.6   -29.0  -17.9   83.5   64.3
+rsp_sat      output  405.0  271.6   186.6  53.2   -29.0  34.6    207.7  144.1
+rsp_valid    output  406.0  169.1   280.2  43.3   -36.0  -1.1    185.0  150.1
+rst_n        input   449.0  313.8   260.3  125.1  22.0   156.3   165.5  31.2
 scan_en      input   400.0  -       -      -      0.0    -       -      -
-scan_in      input   358.0  426.3   147.6  197.3  124.0  120.0   114.6  118.6
-scan_out     output  402.0  362.0   130.5  90.5   8.0    22.2    82.3   66.4
+scan_in      input   490.0  394.5   159.7  64.2   63.0   227.4   231.2  62.0
+scan_out     output  427.0  323.9   168.8  62.5   -18.0  45.7    190.0  120.0
 ===========  ======  =====  ======  =====  =====  =====  ======  =====  =====
 
-shift: setup at SS, hold at FF, in ps
+func at TT: setup and hold, in ps
+
+===========  ======  =====  ======  =====  =====  =====  ======  =====  =====
+port         dir     max    needed  flat   alone  min    needed  flat   alone
+===========  ======  =====  ======  =====  =====  =====  ======  =====  =====
+req_beat     input   523.0  270.8   356.2  104.0  38.0   76.9    60.8   21.9
+req_data     input   464.0  284.7   317.0  124.8  17.0   54.8    59.6   18.5
+req_frac_x   input   353.0  113.7   489.4  246.3  15.0   58.5    64.6   21.1
+req_frac_y   input   338.0  122.4   477.2  261.6  16.0   53.9    60.3   22.4
+req_frac_z   input   338.0  117.3   480.6  259.3  14.0   56.7    69.8   27.1
+req_op       input   376.0  193.0   413.0  230.0  16.0   56.4    59.9   18.5
+req_outside  input   523.0  254.4   349.8  81.2   16.0   63.1    70.0   22.9
+req_sel_x    input   349.0  109.2   495.9  256.1  18.0   59.5    65.8   24.3
+req_sel_y    input   342.0  121.5   478.3  257.8  12.0   58.2    71.1   24.9
+req_sel_z    input   408.0  194.2   410.3  196.5  20.0   59.5    65.8   26.3
+req_valid    input   491.0  227.5   386.5  123.0  18.0   71.9    75.4   21.5
+req_voxel    input   513.0  285.4   325.0  91.2   19.0   54.9    54.6   16.6
+rsp_data     output  511.0  364.4   225.6  72.8   -29.0  -15.2   60.0   35.6
+rsp_sat      output  405.0  196.5   345.0  136.5  -29.0  23.6    139.4  86.8
+rsp_valid    output  406.0  116.7   416.6  127.3  -36.0  -2.5    122.3  88.8
+rst_n        input   449.0  205.0   406.6  162.6  22.0   101.1   99.3   20.2
+scan_en      input   400.0  -       -      -      0.0    -       -      -
+scan_in      input   490.0  292.4   305.1  107.5  63.0   163.2   160.0  56.5
+scan_out     output  427.0  236.1   325.6  131.3  -18.0  28.2    129.5  76.8
+===========  ======  =====  ======  =====  =====  =====  ======  =====  =====
+
+func at FF: setup and hold, in ps
+
+===========  ======  =====  ======  =====  =====  =====  ======  =====  =====
+port         dir     max    needed  flat   alone  min    needed  flat   alone
+===========  ======  =====  ======  =====  =====  =====  ======  =====  =====
+req_beat     input   523.0  206.9   432.8  116.7  38.0   49.8    32.0   20.2
+req_data     input   464.0  208.3   411.9  147.8  17.0   33.4    27.6   10.2
+req_frac_x   input   353.0  79.3    542.8  266.0  15.0   35.9    33.7   11.9
+req_frac_y   input   338.0  85.1    534.4  281.5  16.0   32.7    30.6   13.5
+req_frac_z   input   338.0  81.6    536.5  279.7  14.0   35.1    37.1   16.0
+req_op       input   376.0  147.9   478.4  250.3  16.0   34.2    30.2   11.5
+req_outside  input   523.0  183.0   441.9  101.9  16.0   39.6    39.1   15.5
+req_sel_x    input   349.0  76.2    547.7  274.9  18.0   37.4    34.8   15.4
+req_sel_y    input   342.0  84.3    535.2  277.5  12.0   36.5    38.4   13.9
+req_sel_z    input   408.0  137.7   485.7  215.4  20.0   37.5    35.6   18.1
+req_valid    input   491.0  156.5   473.5  139.0  18.0   44.2    41.8   15.6
+req_voxel    input   513.0  222.2   409.2  109.9  19.0   33.3    26.9   11.4
+rsp_data     output  511.0  299.8   315.2  100.1  -29.0  -15.8   41.4   17.9
+rsp_sat      output  405.0  158.4   428.4  181.8  -29.0  18.6    101.3  53.7
+rsp_valid    output  406.0  91.2    488.6  173.8  -36.0  -4.4    85.2   53.6
+rst_n        input   449.0  143.5   485.4  179.9  22.0   67.5    59.9   14.4
+scan_en      input   400.0  -       -      -      0.0    -       -      -
+scan_in      input   490.0  230.7   391.3  132.0  63.0   121.8   112.8  51.2
+scan_out     output  427.0  197.7   401.4  170.1  -18.0  18.9    95.3   51.9
+===========  ======  =====  ======  =====  =====  =====  ======  =====  =====
+
+shift at SS: setup and hold, in ps
 
 ===========  ======  =====  ======  ======  ======  =====  ======  =====  =====
 port         dir     max    needed  flat    alone   min    needed  flat   alone
 ===========  ======  =====  ======  ======  ======  =====  ======  =====  =====
-req_beat     input   406.0  462.6   9407.1  9463.7  50.0   65.5    55.1   39.6
-req_data     input   442.0  429.5   9387.6  9344.2  19.0   34.7    44.0   20.9
-req_frac_x   input   170.0  169.5   9655.4  9653.3  27.0   39.4    49.6   37.2
-req_frac_y   input   182.0  161.4   9652.6  9619.2  27.0   38.6    46.1   34.5
-req_frac_z   input   176.0  162.9   9642.7  9624.1  24.0   38.3    56.4   35.9
-req_op       input   241.0  200.0   9638.8  9597.6  32.0   38.6    46.8   40.2
-req_outside  input   392.0  503.7   9326.5  9438.2  29.0   38.3    45.4   36.1
-req_sel_x    input   153.0  156.4   9672.0  9675.4  28.0   43.1    51.2   36.1
-req_sel_y    input   158.0  170.1   9631.0  9643.1  27.0   42.8    61.9   46.1
-req_sel_z    input   170.0  273.2   9555.9  9659.1  31.0   46.4    54.3   38.9
-req_valid    input   376.0  435.2   9399.0  9458.2  38.0   46.8    58.6   49.8
-req_voxel    input   465.0  479.9   9356.0  9368.7  39.0   41.8    46.9   44.1
-rsp_data     output  511.0  531.5   9300.9  9309.6  -29.0  -32.7   17.2   19.2
-rsp_sat      output  356.0  292.9   9511.6  9448.5  6.0    -3.3    52.2   61.5
-rsp_valid    output  292.0  308.6   9482.1  9498.7  -12.0  -9.7    53.5   51.2
-rst_n        input   384.0  355.6   9473.4  9445.0  31.0   50.0    57.8   38.8
+req_beat     input   523.0  392.4   9490.1  9359.5  38.0   120.1   106.0  23.9
+req_data     input   464.0  413.2   9424.7  9362.8  17.0   89.8    109.3  27.8
+req_frac_x   input   353.0  175.4   9673.5  9486.5  15.0   90.3    111.0  35.5
+req_frac_y   input   338.0  186.2   9654.1  9502.3  16.0   88.6    109.4  36.8
+req_frac_z   input   338.0  178.5   9659.8  9499.6  14.0   92.4    124.1  45.7
+req_op       input   376.0  281.9   9580.3  9475.6  16.0   94.0    110.9  31.7
+req_outside  input   523.0  381.6   9469.9  9328.5  16.0   98.8    118.8  36.0
+req_sel_x    input   349.0  168.7   9682.2  9501.9  18.0   95.7    116.7  39.0
+req_sel_y    input   342.0  184.1   9656.4  9498.5  12.0   94.1    125.6  43.5
+req_sel_z    input   408.0  295.3   9554.7  9442.0  20.0   96.1    117.9  41.8
+req_valid    input   491.0  350.2   9516.3  9375.5  18.0   117.2   131.8  32.6
+req_voxel    input   513.0  411.9   9440.9  9337.0  19.0   89.7    100.2  24.9
+rsp_data     output  511.0  493.7   9332.4  9307.6  -29.0  -17.9   83.5   64.3
+rsp_sat      output  405.0  271.6   9472.6  9339.2  -29.0  34.6    207.7  144.1
+rsp_valid    output  406.0  169.1   9566.2  9329.3  -36.0  -1.1    185.0  150.1
+rst_n        input   449.0  313.8   9546.3  9411.1  22.0   156.3   165.5  31.2
 scan_en      input   400.0  -       -       -       0.0    -       -      -
-scan_in      input   358.0  426.3   9433.6  9483.3  124.0  120.0   114.6  118.6
-scan_out     output  402.0  362.0   9416.5  9376.5  8.0    22.2    82.3   66.4
+scan_in      input   490.0  394.5   9445.7  9350.2  63.0   227.4   231.2  62.0
+scan_out     output  427.0  323.9   9454.8  9348.5  -18.0  45.7    190.0  120.0
 ===========  ======  =====  ======  ======  ======  =====  ======  =====  =====
 
-clock at u_devox.g_lane[10].vector_sum_q[26]$_DFF_P_/CLK (early, late), func SS, in ps
+shift at TT: setup and hold, in ps
+
+===========  ======  =====  ======  ======  ======  =====  ======  =====  =====
+port         dir     max    needed  flat    alone   min    needed  flat   alone
+===========  ======  =====  ======  ======  ======  =====  ======  =====  =====
+req_beat     input   523.0  270.8   9642.2  9390.0  38.0   76.9    60.8   21.9
+req_data     input   464.0  284.8   9603.0  9410.8  17.0   54.8    59.6   18.5
+req_frac_x   input   353.0  113.7   9775.4  9532.3  15.0   58.5    64.6   21.1
+req_frac_y   input   338.0  122.4   9763.2  9547.6  16.0   53.9    60.3   22.4
+req_frac_z   input   338.0  117.3   9766.6  9545.3  14.0   56.7    69.8   27.1
+req_op       input   376.0  193.0   9699.0  9516.0  16.0   56.4    59.9   18.5
+req_outside  input   523.0  254.4   9635.8  9367.2  16.0   63.1    70.0   22.9
+req_sel_x    input   349.0  109.2   9781.9  9542.1  18.0   59.5    65.8   24.3
+req_sel_y    input   342.0  121.5   9764.3  9543.8  12.0   58.2    71.1   24.9
+req_sel_z    input   408.0  194.2   9696.3  9482.5  20.0   59.5    65.8   26.3
+req_valid    input   491.0  227.5   9672.5  9409.0  18.0   71.9    75.4   21.5
+req_voxel    input   513.0  285.4   9611.0  9377.2  19.0   54.9    54.6   16.6
+rsp_data     output  511.0  364.4   9511.6  9358.8  -29.0  -15.2   60.0   35.6
+rsp_sat      output  405.0  196.5   9631.0  9422.5  -29.0  23.6    139.4  86.8
+rsp_valid    output  406.0  116.7   9702.6  9413.3  -36.0  -2.5    122.3  88.8
+rst_n        input   449.0  205.0   9692.6  9448.6  22.0   101.1   99.3   20.2
+scan_en      input   400.0  -       -       -       0.0    -       -      -
+scan_in      input   490.0  292.4   9591.1  9393.5  63.0   163.2   160.0  56.5
+scan_out     output  427.0  236.1   9611.6  9417.3  -18.0  28.2    129.5  76.8
+===========  ======  =====  ======  ======  ======  =====  ======  =====  =====
+
+shift at FF: setup and hold, in ps
+
+===========  ======  =====  ======  ======  ======  =====  ======  =====  =====
+port         dir     max    needed  flat    alone   min    needed  flat   alone
+===========  ======  =====  ======  ======  ======  =====  ======  =====  =====
+req_beat     input   523.0  206.9   9718.8  9402.7  38.0   49.8    32.0   20.2
+req_data     input   464.0  208.3   9697.9  9433.8  17.0   33.4    27.6   10.2
+req_frac_x   input   353.0  79.3    9828.8  9552.0  15.0   35.9    33.7   11.9
+req_frac_y   input   338.0  85.1    9820.4  9567.5  16.0   32.7    30.6   13.5
+req_frac_z   input   338.0  81.6    9822.5  9565.7  14.0   35.1    37.1   16.0
+req_op       input   376.0  147.9   9764.4  9536.3  16.0   34.2    30.2   11.5
+req_outside  input   523.0  183.0   9727.9  9387.9  16.0   39.6    39.1   15.5
+req_sel_x    input   349.0  76.2    9833.7  9560.9  18.0   37.4    34.8   15.4
+req_sel_y    input   342.0  84.3    9821.2  9563.5  12.0   36.5    38.4   13.9
+req_sel_z    input   408.0  137.7   9771.7  9501.4  20.0   37.5    35.6   18.1
+req_valid    input   491.0  156.5   9759.5  9425.0  18.0   44.2    41.8   15.6
+req_voxel    input   513.0  222.2   9695.2  9395.9  19.0   33.3    26.9   11.4
+rsp_data     output  511.0  299.8   9601.2  9386.1  -29.0  -15.8   41.4   17.9
+rsp_sat      output  405.0  158.4   9714.4  9467.8  -29.0  18.6    101.3  53.7
+rsp_valid    output  406.0  91.2    9774.6  9459.8  -36.0  -4.4    85.2   53.6
+rst_n        input   449.0  143.5   9771.4  9465.9  22.0   67.5    59.9   14.4
+scan_en      input   400.0  -       -       -       0.0    -       -      -
+scan_in      input   490.0  230.7   9677.3  9418.0  63.0   121.8   112.8  51.2
+scan_out     output  427.0  197.7   9687.4  9456.1  -18.0  18.9    95.3   51.9
+===========  ======  =====  ======  ======  ======  =====  ======  =====  =====
+
+clock at u_devox.voxel_sums_q[170]$_SDFF_PP0_/CLK (early, late), func SS, in ps
 
 =========  ======  ======
 instance   early   late
 =========  ======  ======
-u_bank0     397.2   461.1
-u_bank1     396.2   460.1
-u_bank2     394.0   457.7
-u_bank3     397.0   461.0
-u_bank4     397.7   461.8
-u_bank5     395.9   459.8
-u_bank6     393.6   457.2
-u_bank7     396.4   459.8
+u_bank0     381.9   440.3
+u_bank1     390.6   451.1
+u_bank2     382.7   440.8
+u_bank3     389.4   448.4
+u_bank4     382.5   441.0
+u_bank5     387.6   447.3
+u_bank6     381.0   438.8
+u_bank7     388.3   446.7
 =========  ======  ======
+
+Every group's needs lie within its budgets in every mode and corner, with no negative slack.
 
 Max and min are the budgets, flat the worst slack in flat timing, and alone the partition's worst
 slack on the same pins in its own sign-off run. Needed is the budget that would give the partition
 alone the flat slack of each pin, worst over the pins and instances: the highest for max and the
-lowest for min. The worst boundary slack of flat timing (14.9 ps setup at SS and 17.2 ps hold at
-FF, both on ``rsp_data``) is one of these, as the generator checks.
+lowest for min.
+
+Earlier budgets
+---------------
+
+The specification (Timing budgets) first set 400 ps for every input and 450 ps for every output,
+from estimates made before any layout. An earlier declaration of release 1.0 (``fbe0dae``,
+withdrawn) closed the partition against them. The budgets of release 1.0 were then derived from
+that declaration's placed top (``top-signoff-4``, ``flat-timing-3``), one term at a time: the
+launching register's clock offset, its clock to output under a long wire's load, and the wire
+and repeaters to the pin, 136 ps plus 0.48 ps/um at SS over 37 request paths; and on the outputs
+the column add, about 13 cells of carry chain and 445 ps at SS. The partition was closed against
+them in ``bank-budget-18`` (record ``runs/pvb_bank_budgets.rst``), after seventeen rebuilds, in
+which the sum SRAMs' read-modify-write loop and the window of ``rsp_data`` were mended in the
+flow. The top, placed and its tree built again over that partition, needed more than those
+budgets on eleven groups (``req_outside`` 503.7 against 392 ps, ``req_sel_z`` 273.2 against 170,
+``scan_in`` 426.3 against 358, among others), and flat timing met only because the partition kept
+slack beyond its budgets there. That table is ``runs/boundary_table_1.0.rst``; the budgets above
+were derived from it (Derivation), and its verdict fails (``make boundary-table-release-check``).

@@ -186,6 +186,32 @@ The simulator's random comparison of ``pvb_bank`` with and without this change r
 cycles from each of three seeds with no difference at any port, where the same comparison
 found a change of ``rsp_sat`` within 1,721 cycles (record ``runs/mutants.rst``).
 
+Checks of the two levels together
+---------------------------------
+
+Two of the project's own checks judge the levels against limits that the specification shares
+between them. Each runs in ``make signoff`` and has been seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - What it judges
+   * - ``make ir-levels``
+     - the static drop of both levels per rail, against the specification's 3% (Power grid): the
+       partition's figure (its share 0.5%) plus the top's (its share 2.5%) from the sign-off
+       command, and the partition's figure plus the project's own analysis of the top, which
+       draws each partition's current along its supply pins; it fails if either sum passes 3%,
+       or if either analysis of the top loads no partition (seen to fail with the partition's
+       analysis given as the top's)
+   * - ``make boundary-table``
+     - flat timing of every partition pin at SS, TT and FF in both modes, against the partition
+       budgets: it fails where a port group's need lies outside its budget (the maximum above,
+       the minimum below), where flat slack is negative, or where the partition alone misses a
+       budget; ``make boundary-table-release-check``, a landing check, shows the same verdict
+       failing on release 1.0's table, in which eleven groups lie outside their budgets
+
 Not checked
 -----------
 

@@ -74,7 +74,16 @@ Other checks on the final layouts
 - ``make scan-final``: the scan shift passes through all 44 chains of both final netlists
   (550 s).
 - ``make ir-levels``: seen to fail on the partition's analysis given as the top's (no partition
-  loaded); the figures are in the README.
+  loaded); the figures are in the README. With the sums of both readings of the top (``85eae18``)
+  it was run again on release 1.0's folders: it passed with 2.45% and 2.57% by the command's
+  analysis and 1.04% and 1.33% by the own analysis, and failed again, on no partition loaded,
+  with the partition's folder given as the top's.
+- ``make boundary-table``: the verdict (``892c77f``) fails on release 1.0's table (``make
+  boundary-table-release-check``: 26 misses, eleven groups in each mode, every one a need outside
+  its budget). Its first run on the sessions of ``top-route-22`` stopped on the table's own
+  consistency check, rst_n's worst pin and worst path at TT reading 99.3 and 99.4 ps, each
+  rounded on its own; the check now allows 0.1 ps (``9d5f3e9``), and the same sessions gave
+  the whole table.
 
 ``flat-timing-2``: flat timing after the ECO stage
 --------------------------------------------------

@@ -121,3 +121,15 @@ clock-report-5,pvb,clock report (release run),not read,not read,not read,not run
 idle-power-5,pvb,idle power (release run),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_release.rst
 bank-release-3,pvb_bank,release bars (release run),1.6,0.0,7.0,not run,0,not kept,30635,15.1,pvb_release.rst
 top-release-2,pvb,release bars (release run),14.0,0.0,3.4,0,0,not kept,64218,15.0,pvb_release.rst
+bank-budget-19,pvb_bank,ECO check (scratch),-43.3,-4266.1,-0.4,not read,not read,not kept,not read,not read,pvb_budgets_1.1.rst
+bank-budget-20,pvb_bank,sign-off (scratch),10.7,0.0,7.2,not run,0,not kept,30002,not read,pvb_budgets_1.1.rst
+budget-view-1,pvb,view timing probe (release 1.0 layouts),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_budgets_1.1.rst
+budget-view-2,pvb,view timing probe (release 1.0 layouts),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_budgets_1.1.rst
+top-route-21,pvb,stopped (not read),not read,not read,not read,not read,not read,not kept,not read,not read,pvb_budgets_1.1.rst
+top-route-22,pvb,ECO check (scratch),10.3,0.0,1.4,not read,not read,not kept,not read,not read,pvb_budgets_1.1.rst
+top-slack-22,pvb,sign-off slack only (scratch),11.5,0.0,1.3,not run,not run,not kept,not read,not read,pvb_budgets_1.1.rst
+flat-timing-7,pvb,flat timing and boundary table (scratch),11.2,0.0,1.4,not run,not run,not kept,not kept,not kept,pvb_budgets_1.1.rst
+bank-signoff-9,pvb_bank,sign-off (first release run of 1.1),10.7,0.0,7.2,not run,0,not kept,30002,not read,pvb_release_1.1.rst
+top-signoff-8,pvb,sign-off (first release run of 1.1; failed port skew),11.5,0.0,1.3,0,0,not kept,65289,not read,pvb_release_1.1.rst
+flat-timing-8,pvb,flat timing and boundary table (first release run of 1.1),11.2,0.0,1.4,not run,not run,not kept,not kept,not kept,pvb_release_1.1.rst
+clock-report-6,pvb,clock report (first release run of 1.1),not read,not read,not read,not run,not run,not kept,not kept,not kept,clock_report.rst
