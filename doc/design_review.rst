@@ -5,7 +5,7 @@ Before design work the plan was checked against concrete cases by readers who ha
 in it, working from the requirements and the plan alone. They followed ordinary operation,
 limits and mode changes, and budgets step by step, and reported only faults that they
 could show with a failing case. R1 to R11 came from the first review and R12 to R16 from a
-second one. Every fix below is part of the specification and the interface document. A
+second one. R17 and R18 were found on the layouts of release 1.0. Every fix below is part of the specification and the interface document. A
 test named "bench run" is a run of the top-level testbench, and "open" means that nothing
 covers the case yet.
 
@@ -169,3 +169,33 @@ covers the case yet.
        draws it at the middle of each supply pin (``top-signoff-4``: 2.16% on VDD, open as a
        ``tool:`` row); the own analysis of ``make ir-levels`` draws it along the pins and fails
        when a partition draws no current
+   * - R17
+     - medium
+     - The 3% static limit of each rail was shared out as 1.0% inside a partition and 2.0% at
+       the top before any layout. On the layouts of release 1.0 the partition read 0.29% and
+       the top 2.16% and 2.28%, 2.45% and 2.57% together: within 3%, yet the top failed its
+       share, and the release bars failed with it.
+     - The split follows the layouts: 0.5% inside a partition and 2.5% at the top (signoff
+       limits of both levels, specification Power grid), with the grid as released. ``make
+       ir-levels`` adds, per rail, the command's figures of both levels, and the partition's
+       figure to the own analysis of the top, and fails if either sum passes 3%.
+     - first release run of 1.1: the partition's analysis 0.33% (``bank-signoff-9``) and the
+       top's 2.29% (``top-signoff-8``), each within its share, and ``make ir-levels`` of the same
+       run within 3% per rail; seen to fail with the partition's analysis given as the top's
+   * - R18
+     - high
+     - The partition was closed against budgets taken from an earlier top. The top was then
+       placed again on the new views and its share of the paths into eleven port groups grew
+       past those budgets (``req_outside`` 503.7 ps against 392). Flat timing still met,
+       because the partition kept slack beyond its budgets on those pins, and ``make
+       boundary-table`` passed, since it only wrote its table. A later change inside the
+       partition that used its share up to a budget would have broken flat timing unseen.
+     - Budgets derived again from the released top, each group's room shared between the
+       sides by a stated rule (partition budgets document); the top's layout flow times the
+       partition pins against budget views, each port arc moved by the partition's own
+       slack, so that it is held to its share; ``make boundary-table`` fails where a need lies
+       outside its budget in any mode and corner, or where flat slack is negative, and
+       ``make boundary-table-release-check`` shows it failing on release 1.0's table.
+     - ``make boundary-table`` of the first release run of 1.1 (``flat-timing-8``): every group
+       within its budgets at SS, TT and FF in both modes; ``make boundary-table-release-check``
+       (a landing check) fails on release 1.0's table, as it must

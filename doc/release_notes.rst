@@ -13,6 +13,18 @@ for every output). The placed top was then seen to need more than those on the r
 and beat inputs and the response data outputs, and a later hold on two outputs. Its record stays
 in ``runs/pvb_release.rst``.
 
+Towards release 1.1
+-------------------
+
+Release 1.1 is not declared yet. Since release 1.0 the locked limits share the 3% static drop of
+each rail as 0.5% inside a partition and 2.5% at the top; the partition budgets were derived again
+from release 1.0's boundary table and the partition closed against them; the top's layout flow is
+held to its share of each boundary path by budget views; the boundary check judges every mode and
+corner; and the top's ECO stage moves late port registers up its tree. The first release run of
+1.1 (``runs/pvb_release_1.1.rst``) signed the partition off and met every budget in flat timing,
+and failed the top's sign-off on one port register's clock skew, which the ECO stage now mends.
+The rest of these notes are release 1.0's.
+
 Contents
 --------
 

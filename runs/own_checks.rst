@@ -50,7 +50,7 @@ cell area (5,857 cells), each partition 3.43% (1,622 cells). Seen to fail on a p
 limit set below the measured figure (and a loosened limit is refused).
 
 ``idle-power-1``: idle power (``make idle-power``)
--------------------------------------------------
+--------------------------------------------------
 
 A gate-level run of the workload on both final netlists (Verilator, zero delay, the kit's cell
 models), one VCD for each window, then power at TT with both levels' parasitics: the full-rate

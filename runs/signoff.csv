@@ -9,19 +9,19 @@ pvb,bench_idle_start_ns,3227.53
 pvb,bench_scatter_random_rate_pct,74.1
 pvb,bench_scatter_rate_pct,100
 pvb,bench_scatter_same_voxel_rate_pct,52.73
-pvb,cell_area_um2,10209.9
+pvb,cell_area_um2,10285.4
 pvb,core_area_um2,271637
 pvb,die_area_um2,272773
 pvb,excepted_endpoints,1236
 pvb,exceptions,10
-pvb,hold_slack_ns,0.003434
+pvb,hold_slack_ns,0.00133
 pvb,max_delays_ns,0.714
 pvb,period_ns,0.714
-pvb,power_mw,397.811
-pvb,setup_slack_ns,0.013956
-pvb,synth_cells,47738
+pvb,power_mw,398.55
+pvb,setup_slack_ns,0.011458
+pvb,synth_cells,48285
 pvb,timed_endpoints,61302
-pvb,wire_length_um,1.07839e+06
+pvb,wire_length_um,1.08684e+06
 pvb_bank,bench_cycles,14806
 pvb_bank,bench_devox_latency_cycles,15
 pvb_bank,bench_devox_rate_pct,100
@@ -32,15 +32,15 @@ pvb_bank,bench_idle_start_ns,3227.53
 pvb_bank,bench_scatter_random_rate_pct,74.1
 pvb_bank,bench_scatter_rate_pct,100
 pvb_bank,bench_scatter_same_voxel_rate_pct,52.73
-pvb_bank,cell_area_um2,4199.19
+pvb_bank,cell_area_um2,4175.78
 pvb_bank,core_area_um2,24074.5
 pvb_bank,die_area_um2,25455.5
 pvb_bank,excepted_endpoints,0
 pvb_bank,exceptions,1
-pvb_bank,hold_slack_ns,0.007038
+pvb_bank,hold_slack_ns,0.007215
 pvb_bank,period_ns,0.714
-pvb_bank,power_mw,46.8422
-pvb_bank,setup_slack_ns,0.001609
-pvb_bank,synth_cells,24554
+pvb_bank,power_mw,46.9331
+pvb_bank,setup_slack_ns,0.0107
+pvb_bank,synth_cells,24661
 pvb_bank,timed_endpoints,12790
-pvb_bank,wire_length_um,308449
+pvb_bank,wire_length_um,310902

@@ -1,0 +1,114 @@
+Release 1.1: make signoff from a clean checkout
+===============================================
+
+Release 1.1 is not declared yet. This record holds its release runs, failed ones too.
+
+First run, at 792501b
+---------------------
+
+A clone of the repository at ``792501b`` with an empty ``build/`` (a link to an empty folder) ran
+``make signoff SIGNOFF_RUN_JOBS=14`` from 23:42 UTC. At 00:28, while the top's layout flow ran
+(after the partition's sign-off step had passed), the checkout was moved to ``9d5f3e9``, which
+changed only ``flow/flat/boundary_table.py``: the same layouts in a scratch checkout had shown
+the table's consistency check stopping on a difference of rounding (``runs/pvb_budgets_1.1.rst``).
+No layout step reads that file. The run went on from start to end without a stop.
+
+``make signoff`` printed::
+
+    pass signoff-bank (1741 s)
+    FAIL signoff-top (8226 s)
+    pass flat-timing (380 s)
+    pass clock-record (16 s)
+    pass boundary-table (204 s)
+    pass idle-power (1845 s)
+    pass ir-levels (973 s)
+    pass slvt-final (8 s)
+    pass floorplan-final (166 s)
+    pass scan-final (740 s)
+    pass gate-four-state (64 s)
+    10 passed, 1 failed
+
+It took 3 hours 59 minutes 25 seconds of wall time (from 23:42 to 03:42 UTC) and at most
+15,034,276 kB of memory in one process. The top's sign-off step ran beside the scratch checks
+of runs/pvb_budgets_1.1.rst for part of its time.
+
+Both levels came out byte for byte as the scratch layouts of ``bank-budget-20`` and
+``top-route-22`` (the partition's ``final.def`` and the top's ``final.def`` and ``final.v``).
+``runs/signoff.csv`` and ``runs/clock_report.rst`` were rewritten by the run; they are committed
+as it wrote them.
+
+``bank-signoff-9`` (``signoff run signoff/pvb_bank.toml -j 14 --record``, 29 minutes with the
+partition's rebuild, its budget timing run and, beside it, the scratch top's slack run)::
+
+    SIGNOFF PASS pvb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +10.7 ps at SS, hold +7.2 ps at FF, skew 17.4 ps, port registers within 6.7 ps of the mean,
+IR drop 0.33% (2.3 mV, an estimate), 46.9 mW, 24,661 cells synthesized and 30,002 placed,
+utilization 65.9%.
+
+``top-signoff-8`` (``signoff run signoff/pvb.toml -j 14 --record``, 137 minutes with the top's
+rebuild)::
+
+    SIGNOFF FAIL pvb (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+    FAIL  clocks       15 of 16 items passed, 5361 s
+            fail port_skew/func/SS/clk: 0.045252 ns (at most 0.0357),
+            u_grid_out.link_valid$_DFF_P_/CLK at 0.4668, mean 0.4215; 1 of 1614 port registers over
+
+One port register of the grid output stream, ``u_grid_out.link_valid``, was clocked 45.3 ps after
+the mean arrival at SS (34.0 ps at TT and 27.4 ps at FF, within the limit there), behind a leaf
+buffer of the tree that drove it alone and took 51.3 ps on a 68 ps slew. The flow measured no port
+register's skew, so nothing in it saw this. The IR row, no longer pending, passed: 2.29% at the
+top (16.0 mV), against its 2.5%. Setup +11.5 ps at SS and hold +1.3 ps at FF, the partitions by
+their views; 398.5 mW; 48,285 cells synthesized and 65,289 placed; lines 99.4% and branches
+98.4%, mutants 96.7% killed and control mutants 100%; DRC on 564 of 2,820 windows with nothing
+beyond the rules that stock blocks break.
+
+The own checks of the same run:
+
+==================  ========  =========================================================================
+Step                Seconds   Result
+==================  ========  =========================================================================
+flat-timing         380       pass: setup +11.2 ps at SS, hold +1.4 ps at FF, every mode and corner;
+                              boundary paths at least +46.4 ps and +26.9 ps (``flat-timing-8``)
+clock-record        16        pass: every pin of flat timing's worst paths within 0.5 ps of the
+                              report (``clock-report-6``, runs/clock_report.rst): skew 64.7 ps across
+                              the block and 17.5 ps within a partition at SS, latest derated
+                              insertion 496.6 ps, hold buffers 5.08% and 2.38%
+boundary-table      204       pass: every group's needs within its budgets at SS, TT and FF in both
+                              modes (the table of the partition budgets document)
+idle-power          1845      pass: 7.733 mW idle against 91.362 mW full load, 8.46% (``idle-power-6``)
+ir-levels           973       pass: partition 0.33% and 0.27%, top 2.17% and 2.29% by the command
+                              (2.50% and 2.55% summed) and 0.81% and 0.95% by the own analysis
+                              (1.14% and 1.22% summed)
+slvt-final          8         pass: partition 17.4%, top 19.5%
+floorplan-final     166       pass
+scan-final          740       pass: 4 and 40 chains, 1,945 and 5,848 cycles, the chain lengths of
+                              release 1.0
+gate-four-state     64        pass: every control output known from 5.4 ns, resets released at 28.6 ns
+==================  ========  =========================================================================
+
+
+What this decided: the top's ECO stage now takes a port register that is more than 28 ps late at
+the slow corner, behind a buffer that drives it alone, onto that buffer's input net, and its check
+fails on any port register more than 35.7 ps from the mean at either corner of the flow
+(``1ca874b``). The scratch check of that fix is below. ``make release`` was not run on these
+layouts, since the top's verdict already fails its bars, and the views were not built.
+
+top-route-23: the fix on the same layouts, in a scratch checkout
+----------------------------------------------------------------
+
+``make top-gds top-routed-picture`` at ``1ca874b``'s flow in the scratch checkout, whose layouts
+were those of this run. The change to flow/top/clock_reports.tcl, an input of the tree and later
+stages, rebuilt the top from its tree (18 minutes). The ECO stage's first round moved three port
+registers onto their leaf buffers' input nets (``u_grid_out.link_valid`` at +45.2 ps at SS,
+``link_last`` at +29.7 and ``arrived[11]`` at +29.4); six more of ``u_grid_out.arrived`` at +29.7
+to +30.4 ps share a leaf buffer with others and were left as they were, and the second round moved
+none. The ECO check read setup +9.8 ps at SS and hold +2.4 ps at FF, and 1,614 port registers, the
+farthest at +31.0 ps from the mean at SS (``u_grid_out.arrived[8]``) and +18.5 ps at FF.
+
+``signoff run signoff/pvb.toml --only slack,clocks -j 8 --out build/signoff/pvb_t23``
+(``top-clocks-23``): slack passed, 36 of 36 items. In its timing sessions, against the reference
+register's arrival, ``link_valid`` stands at +10.1 ps at SS, +7.3 at TT and +5.7 at FF, and the
+``arrived`` registers at +31.0, +19.5 and +13.2 ps. CLOCKS_VERDICT
