@@ -678,8 +678,9 @@ against 35.7 ps. Each item below is open.
 
 - Port register skew: the top's ECO stage now moves such a register up the tree and its check
   fails on any port register over 35.7 ps from the mean; on the same layouts in a scratch
-  checkout the farthest stood at +31.0 ps at SS. A clean ``make signoff`` and ``make release`` of
-  that flow have not been run.
+  checkout the farthest stood at +31.0 ps at SS, but the moved register's clock slew rose to
+  75.0 ps at TT, over sign-off's 60 ps. The move still needs a stronger driver, and a clean ``make
+  signoff`` and ``make release`` of the flow have not been run.
 - The views of the layouts of release 1.1 have not been built; the clock latency table above
   and the views below are release 1.0's.
 - Scan: only the shift has been simulated; capture and test patterns have not been run. The

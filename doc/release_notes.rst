@@ -22,7 +22,9 @@ from release 1.0's boundary table and the partition closed against them; the top
 held to its share of each boundary path by budget views; the boundary check judges every mode and
 corner; and the top's ECO stage moves late port registers up its tree. The first release run of
 1.1 (``runs/pvb_release_1.1.rst``) signed the partition off and met every budget in flat timing,
-and failed the top's sign-off on one port register's clock skew, which the ECO stage now mends.
+and failed the top's sign-off on one port register's clock skew. The ECO stage now moves that
+register up the tree, which mends the skew but, as tried on the same layouts, leaves its clock slew
+over the limit at TT; that remains to be mended.
 The rest of these notes are release 1.0's.
 
 Contents

@@ -625,8 +625,10 @@ These were estimates made before any layout. On the placed top the request regis
 to 268 um from their pins and the column add takes about 445 ps, while the skew term is small,
 so three request groups and the response data need more than the estimates and the other groups
 less. The Polegate-PVB partition budgets document derives one budget pair for each port group
-from the placed top and the clock arrival at the partition's pins, and the partition's
-constraints hold those figures.
+from the flat timing of the released top: each group's need, plus half of the span of budgets
+within which both levels met. The partition's constraints hold those figures and the partition
+is closed against them alone; the top's layout flow is held to its own share of each boundary
+path; and the boundary check of flat timing fails where a need lies outside its budget.
 
 Main sizes and margins
 ----------------------

@@ -111,4 +111,15 @@ farthest at +31.0 ps from the mean at SS (``u_grid_out.arrived[8]``) and +18.5 p
 ``signoff run signoff/pvb.toml --only slack,clocks -j 8 --out build/signoff/pvb_t23``
 (``top-clocks-23``): slack passed, 36 of 36 items. In its timing sessions, against the reference
 register's arrival, ``link_valid`` stands at +10.1 ps at SS, +7.3 at TT and +5.7 at FF, and the
-``arrived`` registers at +31.0, +19.5 and +13.2 ps. CLOCKS_VERDICT
+``arrived`` registers at +31.0, +19.5 and +13.2 ps. The clock check failed on another item (4,515 s)::
+
+    FAIL  clocks       14 of 16 items passed, 4515 s
+            fail slew/func/TT: 75.011 ps (at most 60), u_grid_out.link_valid$_DFF_P_/CLK; 1 of 13818 pins over
+            fail slew/shift/TT: 75.011 ps (at most 60), u_grid_out.link_valid$_DFF_P_/CLK; 1 of 13818 pins over
+
+The port skew now passes, but the moved register hangs on a net whose BUFx6f driver already
+carried 33.8 fF at a 68 ps slew at SS before the move, and its clock slew is now over the limit at
+TT. What this decided: the fix of ``1ca874b`` is not enough as it stands. The next step is to
+strengthen that driver, or to keep the leaf buffer and strengthen the one above it, so that the
+register moves earlier with its slew in hand, and to have the ECO check read the clock slew at the
+moved pins; neither has been written or run yet.

@@ -135,4 +135,4 @@ flat-timing-8,pvb,flat timing and boundary table (first release run of 1.1),11.2
 clock-report-6,pvb,clock report (first release run of 1.1),not read,not read,not read,not run,not run,not kept,not kept,not kept,clock_report.rst
 idle-power-6,pvb,idle power (first release run of 1.1),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_release_1.1.rst
 top-route-23,pvb,ECO check (scratch; port-register ECO),9.8,0.0,2.4,not read,not read,not kept,not read,not read,pvb_release_1.1.rst
-top-clocks-23,pvb,sign-off slack and clocks only (scratch),not read,not read,not read,not run,not run,not kept,not read,not read,pvb_release_1.1.rst
+top-clocks-23,pvb,sign-off slack and clocks only (scratch; failed clock slew at TT),not read,not read,not read,not run,not run,not kept,not read,not read,pvb_release_1.1.rst
