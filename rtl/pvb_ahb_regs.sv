@@ -73,11 +73,13 @@ module pvb_ahb_regs
   localparam logic [31:0] ID_VALUE = {16'h5056, 8'(LANES), 8'h01};
 
   // address phase capture
-  // No reset: a transfer sampled while the register file is still in reset is kept, and its data
-  // phase waits with hreadyout low until the reset ends.
+  // No reset: a transfer sampled at the first edge after hresetn rises is kept, and its data phase
+  // waits with hreadyout low until the reset ends. Only a transfer sampled at the edge before is
+  // held, so the capture left from power-up or from before the reset cannot hold the bus.
   logic       pending;
   logic       pending_write;
   logic [9:0] pending_word;
+  logic       pending_fresh;
 
   always_ff @(posedge hclk) begin
     if (ahb_hready) begin
@@ -85,6 +87,10 @@ module pvb_ahb_regs
       pending_write <= ahb_hwrite;
       pending_word <= ahb_haddr[11:2];
     end
+  end
+
+  always_ff @(posedge hclk) begin
+    pending_fresh <= ahb_hready;
   end
 
   // address decode
@@ -122,6 +128,7 @@ module pvb_ahb_regs
   logic [1:0] write_ports;
   logic       phase_valid;
   logic       command_busy;
+  logic       command_accepted;
   logic       snapshot_busy;
   logic       command_write;
   logic       command_blocked;
@@ -140,7 +147,7 @@ module pvb_ahb_regs
                     && !(write_phase == PHASE_SCATTER && write_ports == 2'b00);
 
   // an issue pulse has not reached the handshake yet, so it counts as busy
-  assign command_busy = busy | cmd_issue;
+  assign command_busy = busy | command_accepted | cmd_issue;
   assign snapshot_busy = snap_busy | snap_issue;
 
   assign command_write = pending_write && select_cmd;
@@ -164,7 +171,7 @@ module pvb_ahb_regs
   assign refuse_valid = access && (snap_refused || (command_write && command_blocked));
   assign refuse_invalid = access && (snap_refused || command_write);
   assign refuse = phase_valid ? refuse_valid : refuse_invalid;
-  assign waiting = pending && !hrst_n;
+  assign waiting = pending && pending_fresh && !hrst_n;
   assign write_now = access && pending_write && !write_error;
 
   always_ff @(posedge hclk) begin
@@ -179,17 +186,22 @@ module pvb_ahb_regs
   assign ahb_hresp = refuse || error_second;
 
   // command and snapshot issue
+  // A command waits one more edge before its request. A write completed at the first or second edge
+  // that samples hresetn low takes hwdata from a master in reset, and its request would then meet
+  // the synchronized reset and be dropped before it rises.
   logic [2:0] command_phase;
   logic [1:0] command_ports;
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
+      command_accepted <= 1'b0;
       cmd_issue <= 1'b0;
       snap_issue <= 1'b0;
       command_phase <= '0;
       command_ports <= '0;
     end else begin
-      cmd_issue <= write_now && select_cmd;
+      command_accepted <= write_now && select_cmd;
+      cmd_issue <= command_accepted;
       snap_issue <= write_now && select_snap;
       if (write_now && select_cmd) begin
         command_phase <= write_phase;
