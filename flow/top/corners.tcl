@@ -11,7 +11,10 @@ source tools/layout_hooks.tcl
 
 # Once the tree stands, setup and hold are mended together at the slow and the fast corner, each
 # with the partition's own view of that corner.
-set corners {SS FF}
+# The ECO's check adds the typical corner, at which sign-off reads the clock-pin slew.
+if {![info exists corners]} {
+  set corners {SS FF}
+}
 define_corners {*}$corners
 foreach corner $corners {
   foreach vt $thresholds {

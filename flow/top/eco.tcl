@@ -62,7 +62,11 @@ global_route -start_incremental
 # u_grid_out.link_valid 45.3 ps late at SS in top-signoff-8, behind a leaf buffer of the tree that
 # drove it alone and took 51 ps on a 68 ps slew. A port register more than 28 ps late at the slow
 # corner, behind a buffer that drives it alone, takes that buffer's input net, and the buffer goes.
+# The net it joins drives one more wire, and in top-clocks-23 its BUFx6f, already at 68 ps at SS,
+# left the moved register's clock at 75 ps at TT, over sign-off's 60 ps. The driver of each net that
+# takes a register is therefore widened to BUFx16f at least, which about halves its output slew.
 set moved {}
+set joined {}
 dict for {name offset} [port_register_offsets [lindex $corners 0]] {
   if {$offset <= 28.0} {
     continue
@@ -83,9 +87,25 @@ dict for {name offset} [port_register_offsets [lindex $corners 0]] {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $leaf
   lappend moved $name
+  dict set joined [$input getName] 1
   puts [format "eco: port register %s %.1f ps late at %s, moved onto %s" $name $offset [lindex $corners 0] [$input getName]]
 }
 puts "eco: [llength $moved] port registers moved up the tree"
+
+set widened_drivers {}
+foreach net_name [dict keys $joined] {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco: clock net $net_name has no driver"
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUFx(4|6f|8|12f)_ASAP7_75t_(SL|L|R)$} $master -> size flavor]} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavor]
+    lappend widened_drivers [$inst getName]
+    puts "eco: [$inst getName] on $net_name widened from $master to BUFx16f_ASAP7_75t_$flavor"
+  }
+}
 
 # Slew is kept 5% inside the limits. Hold is met on these parasitics, which are sign-off's, with the
 # constraints' uncertainty and no further margin. The margin is just under zero, as on the routes:
@@ -132,6 +152,10 @@ foreach net [$block getNets] {
   if {!$redo} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      if {[$inst getName] in $widened_drivers} {
+        set redo 1
+        break
+      }
       if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] ne [$inst getLocation]} {
         set redo 1
         break

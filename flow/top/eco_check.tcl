@@ -1,3 +1,4 @@
+set corners {SS FF TT}
 source flow/top/corners.tcl
 source flow/top/clock_reports.tcl
 load_stage 7_4_eco
@@ -39,8 +40,35 @@ foreach corner $corners {
 }
 close $out
 
-# The stage fails on negative slack at either corner, on any pin over a limit, or on a port register
-# over 35.7 ps from the mean arrival.
+# clock-pin slew at TT, where sign-off holds it to 60 ps
+set clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ *DFF*" *] -filter "name == CLK"]
+set clock_pins [concat $clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*" *] -filter "name == CLK"]]
+set clock_pins [concat $clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == CLK"]]
+set clock_pins [concat $clock_pins [get_pins -quiet u_bank*/clk]]
+set slew_misses 0
+set worst_slew 0.0
+set worst_slew_pin ""
+set out [open $build/reports/eco_clock_slew.txt w]
+foreach pin $clock_pins {
+  with_output_to_variable text {report_slews -scenes TT -digits 4 $pin}
+  if {![regexp {\^ ([0-9.]+):([0-9.]+) v ([0-9.]+):([0-9.]+)} $text -> rise_early rise_late fall_early fall_late]} {
+    error "eco check: no slew read at [get_full_name $pin]"
+  }
+  set slew [expr {max($rise_late, $fall_late)}]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+  if {$slew > 60.0} {
+    incr slew_misses
+    puts $out [format "%s %.1f" [get_full_name $pin] $slew]
+  }
+}
+close $out
+puts [format "eco check: %d clock pins at TT, the highest slew %.1f ps at %s" [llength $clock_pins] $worst_slew $worst_slew_pin]
+
+# The stage fails on negative slack at any corner, on any pin over a limit, on a port register over
+# 35.7 ps from the mean arrival, or on a clock pin over 60 ps of slew at TT.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set over [expr {[file size $build/reports/eco_electrical.txt] > 0}]
@@ -51,4 +79,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $over} {
 }
 if {$port_misses} {
   error "ECO missed: $port_misses port registers over 35.7 ps from the mean arrival ($build/reports/eco_port_registers.txt)"
+}
+if {$slew_misses} {
+  error "ECO missed: $slew_misses clock pins over 60 ps of slew at TT ($build/reports/eco_clock_slew.txt)"
 }

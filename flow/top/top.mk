@@ -126,7 +126,7 @@ $(TOP_BUILD)/7_4_eco.odb: $(TOP_BUILD)/eco2.inputs
 	ECO_FROM=7_3_eco ECO_TO=7_4_eco TOP_BUILD=$(TOP_BUILD) $(PNR) $(PNR_FLAGS) flow/top/eco.tcl \
 	  > $(TOP_LOGS)/eco2.log 2>&1 || (tail -30 $(TOP_LOGS)/eco2.log; false)
 
-$(eval $(call top_inputs,eco_check,$(TOP_BUILD)/7_4_eco.odb $(TOP_BUILD)/7_4_eco.spef $(TOP_CORNERS) $(TOP_CLOCK_REPORTS) flow/top/eco_check.tcl $(TOP_SDC)))
+$(eval $(call top_inputs,eco_check,$(TOP_BUILD)/7_4_eco.odb $(TOP_BUILD)/7_4_eco.spef $(TOP_CORNERS) $(TOP_CLOCK_REPORTS) flow/top/eco_check.tcl $(TOP_SDC) $(BANK_BUILD)/budget_views/pvb_bank_tt.lib))
 $(TOP_BUILD)/reports/eco_slack.txt: $(TOP_BUILD)/eco_check.inputs
 	$(call top_stage,eco_check)
 
