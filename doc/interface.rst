@@ -711,7 +711,8 @@ after the rise, with ``ahb_hready`` high, is not lost. Its control is held,
 transfer then completes normally at the third edge (an ERROR completes its second cycle at
 the fourth). A write takes effect, a read returns the
 register's value, and the usual ERROR cases apply. This holds whether or not the fabric
-ties ``ahb_hready`` to ``ahb_hreadyout``.
+ties ``ahb_hready`` to ``ahb_hreadyout``. A write whose data phase ends at an edge that
+samples ``hresetn`` low starts no command.
 
 In the first ``hclk`` cycles after ``rst_n`` rises, STATUS reads core_in_reset as 1 and a
 CMD or SNAP write gets ERROR. In the first ``clk`` cycle after ``rst_n`` rises, every

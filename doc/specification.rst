@@ -82,8 +82,14 @@ its copy of the configuration, or the six counters) is held stable until it is
 acknowledged. The sender's reset drops its request. In the receiver's reset and drain the
 acknowledge follows the synchronized request, so a reset can drop or cut short a command
 but can never create or replay one. The address-phase control of the AHB-Lite port is
-captured by flops without reset, so a transfer sampled while the synchronized ``hresetn``
-still holds the register file is completed after the reset instead of being lost.
+captured by flops without reset, so a transfer sampled at the first or second edge after
+``hresetn`` rises, while the synchronized reset still holds the register file, is completed
+after the reset instead of being lost. During the reset only a transfer sampled at the last
+edge can hold ``ahb_hreadyout`` low, so whatever these flops hold from power-up or from
+before the reset holds it low for one edge at most before the idle bus replaces it. A CMD write
+raises its request two ``hclk`` edges after its data phase, so the request of a write that
+ends at an edge that samples ``hresetn`` low, whose data comes from a master in reset, meets
+the synchronized reset and never rises.
 
 Sizing parameter
 ----------------
