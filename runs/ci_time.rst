@@ -130,3 +130,12 @@ Clean clone of 3fa82a1, release 1.0
 empty ``build/``, run alone on this machine after the release run: ``15 passed, 0 failed in
 1483 s``, 24 minutes 43 seconds of wall time. ``ci-flow-bank`` took 292 s and ``ci-flow-top``
 543 s.
+
+Landing check at 08aae21
+------------------------
+
+The landing check of commit ``08aae21``, the first with sixteen steps (the boundary verdict on
+release 1.0's table added, and the partition's flow now running its sign-off timing for the
+budget views), ran ``.ci/run`` on the CI machine and passed in 2,942 s, 49 minutes 2 seconds.
+Only that total was kept. It is over the aim of 30 minutes and within the bound of 60. The
+steps were not timed one by one, so which of them grew has not been measured.
