@@ -600,9 +600,8 @@ Between phases every bank clock is stopped at its root gate, every stream ``trea
 ``tvalid`` is low, and only the AHB-Lite block, the handshakes and the phase sequencer are
 clocked. The voxel memories keep their contents while idle and through both resets. Idle
 standard-cell power is at most 15% of full-load power, and measured 8.46% (7.64 mW against
-90.2 mW at TT) on the final layouts of the release run (``idle-power-5``). Both
-clocks are expected to keep running while idle, because the unit saves its own power with the
-gates.
+90.2 mW at TT) on the final layouts of the release run (``idle-power-5``). Either clock
+may be stopped while the unit is idle with no command or snapshot pending.
 
 Scan
 ----

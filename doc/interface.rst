@@ -321,7 +321,9 @@ A point outside the grid is dropped and counted in OUTSIDE. An inside point goes
    v    = (x >> 1) + ((y >> 1) << (l_x - 1)) + ((z >> 1) << (l_x + l_y - 2))
 
 The eight corners of any grid cell therefore lie in eight different banks. The bank
-decides the rates below and is not otherwise seen.
+decides the rates below and is not otherwise seen. The sums and count of a voxel are kept
+at its bank and v, so a phase under another DIM finds them at the bank and v that its own
+DIM gives.
 
 Each voxel has 16 sums (signed 16-bit) and a count (unsigned 8-bit). A point adds its
 feature i, sign-extended, to sum i and adds one to the count. If the count is already 255,
@@ -400,23 +402,23 @@ The rates hold when the sources keep ``tvalid`` high and the sinks keep ``tready
      - Stated rate
      - At LANES 16
    * - SCATTER
-     - 2 points every BEATS cycles, on the workload stream
+     - 2 points a cycle at every LANES, on the workload stream
      - 2 points a cycle
    * - DEVOX
      - 1 point every BEATS cycles
      - 1 point a cycle
    * - DEVOX latency
-     - at most 18 cycles (planned 15 + BEATS)
-     - 16 cycles planned
+     - 14 + BEATS cycles, within the limit of 18
+     - 15 cycles
    * - GRID_OUT, GRID_IN
      - at most 1 voxel a cycle, not bounded from below
      - same
 
 The workload stream for SCATTER puts point i into bank i mod 8, with the even points on
-``pt0`` and the odd points on ``pt1``. Each bank then gets a point every four cycles at
-LANES 16. Streams with random voxels and with runs of one voxel are run too, and their
-rates are reported, not bounded. Two points for one bank in a cycle, or a new voxel in a
-bank in the cycle right after that bank took a point, make a point wait.
+``pt0`` and the odd points on ``pt1``. Each bank then gets a point every four cycles.
+Streams with random voxels and with runs of one voxel are run too, and their rates are
+reported, not bounded. Two points for one bank in a cycle, or a new voxel in a bank in the
+cycle right after that bank took a point, make a point wait inside the unit.
 
 A rate is measured over a run of at least 1,000 points. With N points taken (both ports
 together for SCATTER) between the first handshake edge ``t_first`` and the last handshake
@@ -425,17 +427,20 @@ points a cycle, and the figure reported is that rate as a percentage of the stat
 
 The latency of a DEVOX point is the number of ``clk`` cycles from its handshake edge on
 ``pt0`` to the handshake edge of its beat on ``ft``, with ``ft_tready`` held high and no
-earlier beat still waiting in the unit. The unit takes a point only when its beat has room
-in the feature buffer, so a low ``ft_tready`` stops ``pt0`` after a few points and no
-result is lost.
+earlier beat still waiting in the unit. The unit sends a point to the banks only when its
+beat has room in the feature buffer, and holds up to four more points ahead of the banks.
+A low ``ft_tready`` therefore stops ``pt0`` after at most 18 points at LANES 16, 12 at
+LANES 8 to 14 and 10 at LANES 6, counting every point taken whose beat has not yet been
+taken on ``ft``, and no result is lost.
 
 Registers
 ---------
 
 The registers are 32-bit words at byte addresses on the AHB-Lite port. Bits not listed
 read as 0 and ignore writes. An address that is not listed reads as 0 and ignores writes,
-with an OKAY response. A write to a read-only register is ignored with OKAY. The values in
-the table are those after ``hresetn``.
+with an OKAY response. A write to a read-only register is ignored with OKAY. A read right
+after a write to the same register returns the value that the write left in it. The values
+in the table are those after ``hresetn``.
 
 .. list-table::
    :header-rows: 1
@@ -455,8 +460,8 @@ the table are those after ``hresetn``.
      - CMD
      - WO, reads back
      - 0x0000_0000
-     - [2:0] phase code, [5:4] port mask (SCATTER only). A read returns the last accepted
-       command.
+     - [2:0] phase code, [5:4] port mask (used by SCATTER only). A read returns the last
+       accepted command as written, its port mask included for every phase.
    * - 0x008
      - STATUS
      - RO
@@ -529,9 +534,10 @@ the handshake back has completed. STATUS.core_in_reset is the core's reset and d
 in ``hclk``. STATUS.snap_busy is set from the accepted SNAP write until the new counter
 values stand in CNT_*. STATUS.aborted and STATUS.tlast_error describe the last phase that
 ended, and are updated when busy falls. aborted is set when that command was cut short or
-dropped by a core reset. IRQ_STATUS.done is set when busy falls, whether the phase ended
-normally or was aborted. If a write of 1 to done meets a new done in the same cycle, done
-stays set. ``irq`` is IRQ_STATUS.done AND IRQ_ENABLE[0].
+dropped by a core reset, and such a command reads tlast_error 0. IRQ_STATUS.done is set
+when busy falls, whether the phase ended normally or was aborted. If a write of 1 to done
+meets a new done in the same cycle, done stays set. ``irq`` is IRQ_STATUS.done AND
+IRQ_ENABLE[0].
 
 Counters
 ~~~~~~~~
@@ -541,6 +547,12 @@ and by the core reset. They hold their values after the phase ends. A snapshot c
 six at one ``clk`` edge into CNT_*, so the values read are consistent with each other.
 Software takes a snapshot after done to read a phase's final counts, and may take one while
 a phase runs to watch progress.
+
+A counter counts an event at most N ``clk`` cycles after the handshake edge of its point,
+with N = 1 for PTS0 and PTS1, 4 for OUTSIDE and 10 for SATURATED. A point that waits inside
+the unit, for its bank in SCATTER or behind a low ``ft_tready`` in DEVOX, reaches OUTSIDE
+or SATURATED later by the cycles that it waited. CONFLICT counts a cycle in which a point
+waited one cycle after the end of that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -613,8 +625,11 @@ Requests that meet
    * - Case
      - Outcome
    * - Two points for one bank in one cycle (SCATTER)
-     - One is taken and the other waits with its ``tready`` low. The ports take turns
-       (round-robin). Both are accumulated.
+     - Each port holds up to four points ahead of the banks, and its ``tready`` falls only
+       when it takes a point while its oldest point waits. At the bank one point goes ahead
+       and the other waits. The ports take turns, except that a point for the voxel that
+       the bank took in the cycle before goes ahead of a point for another voxel. Both are
+       accumulated.
    * - Points for the same voxel from both ports
      - The same as two points for one bank. Both are accumulated, one after the other.
    * - A voxel pushed past 255 points from one port
@@ -662,14 +677,14 @@ The voxel memories are never cleared by a reset.
      - The core, the crossbar, the eight banks and the counters are reset. A running
        phase is aborted, with its memories left in an undefined state, so the next pass
        starts with CLEAR. A pending command is dropped. busy falls, done and aborted are
-       set. From the third ``clk`` edge that samples ``rst_n`` low until a new phase
-       starts, every ``tready`` and every ``tvalid`` of the streams is low. Points taken
-       in the two edges before are lost with the phase, and a pending ``ft`` or ``gout``
-       beat is withdrawn without a handshake, the only case in which the unit drops
-       ``tvalid`` so. At power-up, from an unknown state, the streams are quiet from the
-       fifth ``clk`` edge that samples ``rst_n`` low, because an output register behind a
-       clock gate gets its first edge only once the registered reset has opened the gate.
-       The registers keep their values.
+       set. After the third ``clk`` edge that samples ``rst_n`` low, until a new phase
+       starts, every ``tready`` and every ``tvalid`` of the streams is low. Points and
+       ``gin`` beats taken at these first three edges are lost with the phase, and a
+       pending ``ft`` or ``gout`` beat is withdrawn without a handshake, the only case in
+       which the unit drops ``tvalid`` so. At power-up, from an unknown state, the
+       streams are quiet from the fifth ``clk`` edge that samples ``rst_n`` low, because an
+       output register behind a clock gate gets its first edge only once the registered
+       reset has opened the gate. The registers keep their values.
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles
      - The registers return to the values in the table, the request of a pending command
@@ -744,5 +759,5 @@ chains are numbered as follows.
 
 A chain shifts on the rising edge of its clock. The scan flops have only an inverting
 output, so the data inverts at each flop, and a chain of n flops returns its input inverted
-when n is odd. Chain lengths are set by the stitching after placement. Until then
-``scan_out`` is 0.
+when n is odd. Chain lengths are set by the stitching after placement. In the RTL
+``scan_out`` is 0 from the first ``clk`` edge.

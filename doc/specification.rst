@@ -99,8 +99,8 @@ It is even, so that each of a bank's two logic columns holds ``LANES/2`` lanes t
 through its own eight channels. A voxel has 16 channels, so each multiply or stream
 operation on a voxel takes ``BEATS = ceil(16/LANES)`` beats. LANES sets the multiplier
 array, the response bus, the width of grid beats inside the unit and the top's reduction.
-The scatter accumulator updates all 16 channels of a voxel at once at every LANES. Scatter
-takes up to two points every BEATS cycles and devoxelization one point every BEATS cycles.
+The scatter accumulator updates all 16 channels of a voxel at once, so scatter takes two
+points a cycle at every LANES, and devoxelization takes one point every BEATS cycles.
 LANES is set after the first synthesis to bring the total nearest 320,000 cells. At 16, the
 largest accepted value, a partition synthesizes to about 24,300 cells, under the estimate of
 36,000, so LANES is 16, the value nearest the estimate.
