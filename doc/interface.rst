@@ -549,10 +549,9 @@ Software takes a snapshot after done to read a phase's final counts, and may tak
 a phase runs to watch progress.
 
 A counter counts an event at most N ``clk`` cycles after the handshake edge of its point,
-with N = 1 for PTS0 and PTS1, 4 for OUTSIDE and 10 for SATURATED. A point that waits inside
-the unit, for its bank in SCATTER or behind a low ``ft_tready`` in DEVOX, reaches OUTSIDE
-or SATURATED later by the cycles that it waited. CONFLICT counts a cycle in which a point
-waited one cycle after the end of that cycle.
+with N = 1 for PTS0 and PTS1, and N = 4 for OUTSIDE and 10 for SATURATED plus the cycles that
+the point waited inside the unit, for its bank in SCATTER or behind a low ``ft_tready`` in
+DEVOX. CONFLICT counts a waited cycle one ``clk`` cycle after that cycle ends.
 
 .. list-table::
    :header-rows: 1
