@@ -12,9 +12,13 @@ Testbench
 
 Stream sources drive ``pt0``, ``pt1`` and ``gin`` with seeded gaps, and stream sinks take
 ``ft`` and ``gout`` with seeded back-pressure. An AHB-Lite master writes and reads the
-registers, and can put wait states of other slaves on ``ahb_hready``. The bench's own model
-(``grid_model`` in ``tb/pvb_tb_pkg.sv``) keeps the sums and counts of every voxel and gives
-each expected beat, counter and register value. Every beat is compared bit for bit, in
+registers, and can put wait states of other slaves on ``ahb_hready`` or tie it to
+``ahb_hreadyout``. ``tb/run.sh`` also compiles ``tb/pvb_tb_state.sv``, which forces the
+register file's address-phase capture and ``hclk`` reset synchronizer into a state that a
+power-up can leave, for ``test=reset_power``. It reaches inside ``dut``, so the other
+simulations and the sign-off command leave it out, and that run fails without it. The bench's
+own model (``grid_model`` in ``tb/pvb_tb_pkg.sv``) keeps the sums and counts of every voxel and
+gives each expected beat, counter and register value. Every beat is compared bit for bit, in
 order, together with its ``tlast``. The run ``test=cases`` also compares the unit with the
 cases that the reference model (``model/pvb_model.py``) wrote into ``tests/cases``, and checks
 the bench's model against the same files.
@@ -87,6 +91,19 @@ its plus arguments.
      - both resets together at their minimum lengths from random states of the design, in
        mid-traffic, with an access as ``hresetn`` ends and a command as ``rst_n`` ends, and
        the first CLEAR after each reset
+   * - ``test=reset_power +seed=4``
+     - power-up with ``ahb_hready`` tied to ``ahb_hreadyout`` and the master idle, from a
+       register file whose address-phase capture holds a write (to CMD, DIM, ORIGIN_X, SCALE_X
+       or IRQ_ENABLE) with a phase code on ``ahb_hwdata``: ``hreadyout`` high and ``hresp`` and
+       ``irq`` low from the third edge that samples ``hresetn`` low, no stream moves and no
+       command starts, and every register reads its reset value; first from time 0, then with
+       both resets asserted again over the same state
+   * - ``test=reset_data_phase +seed=5``
+     - a CMD write met by ``hresetn`` falling just before, in and just after its data phase,
+       with ``ahb_hready`` tied and the master in reset leaving another valid phase code on
+       ``ahb_hwdata`` (GRID_IN, CLEAR, SCATTER): a write whose data phase ends at an edge that
+       samples ``hresetn`` low starts no phase, one whose data phase ended before runs once, busy
+       falls and the next command is accepted and runs
 
 Simulations
 -----------

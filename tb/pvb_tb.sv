@@ -273,6 +273,52 @@ module pvb_tb;
     end
   end
 
+  // a state of the register file forced by tb/pvb_tb_state.sv (RTL runs): the test sets held_addr and
+  // counts held_request up, the forcing module answers in held_done and shows the state in held_seen
+  // (pending, pending_write, pending_word, error_second, the two stages of the hclk reset synchronizer)
+  logic [11:0] held_addr = '0;
+  int held_request = 0;
+  int held_done = 0;
+  logic [14:0] held_seen;
+
+  // watches of the runs that start the unit from a forced state: hreadyout high, hresp and irq low at
+  // every hclk edge from the third that samples hresetn low on, while ready_watch is set (the bus then
+  // idle); and the clk edges at which each stream control output of the unit is high, while
+  // stream_watch is set (pt0_tready, pt1_tready, gin_tready, gout_tvalid, ft_tvalid)
+  bit ready_watch = 1'b0;
+  bit ready_reached = 1'b0;
+  int ready_low_run = 0;
+  int ready_faults = 0;
+  bit stream_watch = 1'b0;
+  int stream_seen[5] = '{0, 0, 0, 0, 0};
+
+  always @(posedge hclk) begin
+    int low;
+    low = hresetn ? 0 : ready_low_run + 1;
+    ready_low_run <= low;
+    if (!ready_watch) begin
+      ready_reached <= 1'b0;
+    end else if (ready_reached || low >= 3) begin
+      ready_reached <= 1'b1;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0) begin
+        if (ready_faults == 0)
+          fail($sformatf("hreadyout %b, hresp %b, irq %b at an hclk edge %s (later ones are counted)", ahb_hreadyout,
+                         ahb_hresp, irq, hresetn ? "after hresetn, bus idle" : $sformatf("%0d of hresetn low", low)));
+        ready_faults = ready_faults + 1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (stream_watch) begin
+      if (pt0_tready) stream_seen[0] = stream_seen[0] + 1;
+      if (pt1_tready) stream_seen[1] = stream_seen[1] + 1;
+      if (gin_tready) stream_seen[2] = stream_seen[2] + 1;
+      if (gout_tvalid) stream_seen[3] = stream_seen[3] + 1;
+      if (ft_tvalid) stream_seen[4] = stream_seen[4] + 1;
+    end
+  end
+
   `include "pvb_tb_ahb.svh"
 
   // sequences run as methods of one object: the simulator compiles a class task once, where it would
@@ -316,6 +362,8 @@ module pvb_tb;
       "reset_traffic": runner.test_reset_traffic();
       "reset_handshake": runner.test_reset_handshake();
       "reset_both": runner.test_reset_both();
+      "reset_power": runner.test_reset_power();
+      "reset_data_phase": runner.test_reset_data_phase();
       default: fail($sformatf("unknown test '%s'", name));
     endcase
     repeat (20) @(posedge clk);

@@ -36,8 +36,11 @@
   logic other_ready = 1'b1;
   int hresetn_high_edges = 0;
 
+  // set by a test whose fabric ties ahb_hready to ahb_hreadyout, with this unit the only slave
+  bit ahb_tied = 1'b0;
+
   // the fabric's ready follows whichever slave owns the data phase
-  assign ahb_hready = dp_valid ? (dp_ours ? ahb_hreadyout : other_ready) : 1'b1;
+  assign ahb_hready = ahb_tied ? ahb_hreadyout : dp_valid ? (dp_ours ? ahb_hreadyout : other_ready) : 1'b1;
   assign ahb_ours = dp_valid && dp_ours;
 
   // set by a test that wants its first transfer sampled at the first hclk edge after hresetn rises

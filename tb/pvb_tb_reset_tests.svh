@@ -539,3 +539,277 @@
     check_first_clear(1'b1);
     check_first_clear(1'b0);
   endtask
+
+  // the state left in the register file by power-up: the address-phase capture, which has no reset,
+  // holding a write to one register, the register file's error stage clear, the hclk reset
+  // synchronizer low in both stages, and the idle master's last write data on ahb_hwdata
+  task automatic force_held_capture(input logic [11:0] addr, input logic [31:0] wdata);
+    logic [14:0] expected;
+    held_addr = addr;
+    held_request = held_request + 1;
+    ahb_hwdata <= wdata;
+    #0.001;
+    expected = {1'b1, 1'b1, addr[11:2], 1'b0, 1'b0, 1'b0};
+    if (held_done != held_request)
+      fail("the register file's state cannot be forced in this build (tb/pvb_tb_state.sv is RTL only)");
+    else if (held_seen !== expected)
+      fail($sformatf("forced state 0x%04h of the register file, expected 0x%04h", held_seen, expected));
+  endtask
+
+  // both resets fall together with that state forced, the master idle and ahb_hready tied to
+  // ahb_hreadyout: hreadyout is high, hresp and irq low from the third edge that samples hresetn low,
+  // through the reset and the idle bus after it, no stream moves, no command starts and every register
+  // reads its value from the table
+  task automatic power_up_held(input logic [11:0] addr, input int core_cycles, input int ahb_cycles,
+                               input string what);
+    logic [31:0] status;
+    counters_t values;
+    ahb_tied = 1'b1;
+    ready_faults = 0;
+    foreach (stream_seen[i]) stream_seen[i] = 0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    ready_watch = 1'b1;
+    force_held_capture(addr, 32'h0000_0003);
+    fork
+      begin
+        clk_cycles(core_cycles);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        hclk_cycles(ahb_cycles);
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+      begin
+        // streams are quiet from the fifth clk edge of a power-up reset
+        clk_cycles(5);
+        armed = 1'b1;
+        stream_watch = 1'b1;
+      end
+    join
+    register_config = default_config();
+    irq_enabled = 1'b0;
+    settled = 1'b1;
+
+    // the bus stays idle past the drain (64 clk and 3 hclk cycles) and as long again
+    clk_cycles(200);
+    ready_watch = 1'b0;
+    if (ready_faults > 0) fail($sformatf("%s: hreadyout low, hresp or irq high at %0d hclk edges", what, ready_faults));
+    read_status(status);
+    if (status !== 32'h0) fail($sformatf("%s: STATUS 0x%08h after both resets, expected 0x00000000", what, status));
+    reg_expect(ADDR_CMD, 32'h0, '1, $sformatf("%s: CMD", what));
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, '1, $sformatf("%s: IRQ_STATUS", what));
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0, '1, $sformatf("%s: IRQ_ENABLE", what));
+    reg_expect(ADDR_DIM, 32'h445, '1, $sformatf("%s: DIM", what));
+    reg_expect(ADDR_ORIGIN_X, 32'h0, '1, $sformatf("%s: ORIGIN_X", what));
+    reg_expect(ADDR_ORIGIN_Y, 32'h0, '1, $sformatf("%s: ORIGIN_Y", what));
+    reg_expect(ADDR_ORIGIN_Z, 32'h0, '1, $sformatf("%s: ORIGIN_Z", what));
+    reg_expect(ADDR_SCALE_X, 32'h1000, '1, $sformatf("%s: SCALE_X", what));
+    reg_expect(ADDR_SCALE_Y, 32'h1000, '1, $sformatf("%s: SCALE_Y", what));
+    reg_expect(ADDR_SCALE_Z, 32'h1000, '1, $sformatf("%s: SCALE_Z", what));
+    read_status(status);
+    if (status[ST_BUSY]) fail($sformatf("%s: STATUS.busy set after the register reads (STATUS 0x%08h)", what, status));
+    stream_watch = 1'b0;
+    if (stream_seen[0] != 0 || stream_seen[1] != 0 || stream_seen[2] != 0 || stream_seen[3] != 0 || stream_seen[4] != 0)
+      fail($sformatf("%s: an idle unit moved its streams (clk edges high: pt0_tready %0d, pt1_tready %0d, gin_tready %0d, gout_tvalid %0d, ft_tvalid %0d)",
+                     what, stream_seen[0], stream_seen[1], stream_seen[2], stream_seen[3], stream_seen[4]));
+
+    // the counters of the last phase: none ran since the resets
+    snapshot(values);
+    if (!counters_zero(values)) fail($sformatf("%s: counters %s, a phase ran", what, counters_text(values)));
+  endtask
+
+  // power-up from the state that the register file can hold with no reset: first from time 0, then
+  // with both resets asserted again over the same state and a capture of each register
+  task automatic test_reset_power();
+    logic [11:0] first;
+    logic [11:0] words[6];
+    int core_cycles[6];
+    int ahb_cycles[6];
+    int value;
+    first = ADDR_CMD;
+    if ($value$plusargs("word=%h", value)) first = 12'(value);
+    power_up_held(first, 32 + $urandom_range(8), 4 + $urandom_range(8),
+                  $sformatf("power-up with a write to 0x%03h held", first));
+    // the last holds hresetn past the core's drain, so that a command would find the core ready
+    words = '{ADDR_DIM, ADDR_ORIGIN_X, ADDR_SCALE_X, ADDR_IRQ_ENABLE, ADDR_CMD, ADDR_CMD};
+    core_cycles = '{32, 40, 32, 40, 36, 32};
+    ahb_cycles = '{4, 12, 12, 4, 8, 48};
+    foreach (words[i]) begin
+      @(negedge hclk);
+      power_up_held(words[i], core_cycles[i], ahb_cycles[i],
+                    $sformatf("both resets over a held write to 0x%03h (%0d clk, %0d hclk)", words[i], core_cycles[i],
+                              ahb_cycles[i]));
+    end
+
+    // the unit then runs a command as usual
+    configure(small_config(1, 1, 1, 'h1000));
+    run_clear(1'b1);
+    run_grid_out(0, 1'b0);
+  endtask
+
+  // a CMD write whose data phase meets hresetn. Its address phase is sampled at edge N; just after edge
+  // N + offset (offset -1, 0 or 1) hresetn falls for seven edges, the master drives IDLE and ahb_hwdata
+  // carries another valid phase code. For offset -1 and 0 the data phase ends at an edge that samples
+  // hresetn low, and no phase may run; for offset 1 it ended before, and the written phase runs once.
+  // Busy falls in a bounded time, and a new command is taken and runs.
+  task automatic data_phase_reset(input grid_config_t grid, input logic [2:0] written, input logic [31:0] bus_data,
+                                  input int offset);
+    int id;
+    int waited;
+    int beats;
+    int total;
+    bit found;
+    bit lost;
+    bit error;
+    bit saw_busy;
+    bit reached;
+    bit ran;
+    logic [31:0] data;
+    logic [31:0] status;
+    counters_t previous;
+    counters_t current;
+    string what;
+    string edge_name;
+    bit late;
+    late = offset > 0;
+    edge_name = (offset < 0) ? "N - 1" : (offset == 0) ? "N" : "N + 1";
+    what = $sformatf("CMD write of %0d with hresetn falling after edge %s and 0x%08h on hwdata", written, edge_name,
+                     bus_data);
+
+    // a grid with sums, and the counters of the SCATTER that made it
+    configure(grid);
+    total = voxel_total(grid);
+    run_clear(1'b0);
+    clear_lists();
+    for (int i = 0; i < 24; i++) scatter_points[i % 2].push_back(random_inside_point(grid));
+    run_scatter(3, 0, 0, -1, 1'b0);
+    snapshot(previous);
+
+    // only the written phase may move a stream
+    expected_gout.delete();
+    if (written == PHASE_GRID_OUT) begin
+      for (int n = 0; n < total; n++) expected_gout.push_back(model.grid_out_beat(grid, n));
+      allow_gout <= 1'b1;
+    end
+    u_gout.flush();
+    foreach (stream_seen[i]) stream_seen[i] = 0;
+    stream_watch = 1'b1;
+    ready_faults = 0;
+
+    // the master drives the address phase from edge N - 1 (which may be the present one), and edge N
+    // samples it
+    ahb_enqueue(1'b1, ADDR_CMD, 32'(written), 1'b0, id);
+    #0.1;
+    found = ap_valid && ap_ours && ap_id == id;
+    waited = 0;
+    while (!found && waited < 600) begin
+      @(posedge hclk);
+      #0.1;
+      waited = waited + 1;
+      found = ap_valid && ap_ours && ap_id == id;
+    end
+    if (!found) fail($sformatf("%s: the address phase was not driven within 600 hclk cycles", what));
+    for (int edge_after = -1; edge_after < offset; edge_after++) begin
+      @(posedge hclk);
+      #0.1;
+      if (edge_after == -1 && !(dp_valid && dp_ours && dp_id == id))
+        fail($sformatf("%s: the address phase was not sampled at the edge after it was driven", what));
+    end
+    hresetn = 1'b0;
+    ahb_hwdata <= bus_data;
+    ready_watch = 1'b1;
+    hclk_cycles(7);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    ready_watch = 1'b0;
+    register_config = default_config();
+    irq_enabled = 1'b0;
+    if (ready_faults > 0) fail($sformatf("%s: hreadyout low, hresp or irq high at %0d hclk edges of the reset", what,
+                                         ready_faults));
+    ahb_collect(id, data, error, lost);
+    if (late && (lost || error)) fail($sformatf("%s: the write %s, expected OKAY before hresetn fell", what,
+                                                lost ? "was not completed" : "got ERROR"));
+
+    // busy falls within the longest of the phases and stays low
+    read_status(status);
+    saw_busy = status[ST_BUSY];
+    poll_status(ST_BUSY, 1'b0, 1000, status, reached);
+    if (reached) begin
+      clk_cycles(30);
+      read_status(status);
+      if (status[ST_BUSY]) fail($sformatf("%s: busy rose again after it fell (STATUS 0x%08h)", what, status));
+    end
+    stream_watch = 1'b0;
+    if (stream_seen[0] != 0 || stream_seen[1] != 0)
+      fail($sformatf("%s: pt0_tready high at %0d and pt1_tready at %0d clk edges, a SCATTER ran", what,
+                     stream_seen[0], stream_seen[1]));
+    if (stream_seen[2] != 0) fail($sformatf("%s: gin_tready high at %0d clk edges, a GRID_IN ran", what, stream_seen[2]));
+    if (stream_seen[4] != 0) fail($sformatf("%s: ft_tvalid high at %0d clk edges, a DEVOX ran", what, stream_seen[4]));
+    if (written != PHASE_GRID_OUT && stream_seen[3] != 0)
+      fail($sformatf("%s: gout_tvalid high at %0d clk edges, a GRID_OUT ran", what, stream_seen[3]));
+
+    if (!reached) begin
+      // a phase that waits for a stream holds busy until rst_n ends it
+      fail($sformatf("%s: STATUS.busy still set 1000 clk cycles after hresetn (STATUS 0x%08h)", what, status));
+      core_reset(32);
+      wait_core_ready(what);
+      wait_idle(400, what, status);
+      reg_write(ADDR_IRQ_STATUS, 32'h1);
+      model.forget_all();
+      allow_gout <= 1'b0;
+      run_clear(1'b0);
+    end else begin
+      // what ran shows in the beats and in the counters of the last phase
+      beats = u_gout.received.size();
+      snapshot(current);
+      if (written == PHASE_GRID_OUT) begin
+        ran = beats != 0;
+        if (beats != 0 && beats != total)
+          fail($sformatf("%s: %0d beats on gout, neither dropped nor run once", what, beats));
+        grid_out_check(ran, what);
+        if (ran && (current.pts0 != 0 || current.pts1 != 0 || current.cycles < total))
+          fail($sformatf("%s: counters %s after GRID_OUT", what, counters_text(current)));
+        if (!ran && !counters_equal(current, previous))
+          fail($sformatf("%s: no beat on gout, but counters %s, not those of the SCATTER before (%s): another phase ran",
+                         what, counters_text(current), counters_text(previous)));
+      end else begin
+        ran = !counters_equal(current, previous);
+        if (ran && !(current.pts0 == 0 && current.pts1 == 0 && current.outside == 0 && current.saturated == 0 &&
+                     current.conflict == 0 && current.cycles >= 256 && current.cycles <= 288))
+          fail($sformatf("%s: counters %s, not those of a CLEAR nor of the SCATTER before: another phase ran", what,
+                         counters_text(current)));
+      end
+      if (late && !ran) fail($sformatf("%s: the write completed before hresetn, but its phase did not run", what));
+      if (!late && ran)
+        fail($sformatf("%s: the write's data phase ended at an edge that samples hresetn low, but its phase ran", what));
+      if (ran) note($sformatf("%s: the written phase ran once", what));
+      else note($sformatf("%s: the written phase did not run", what));
+      if (saw_busy) reg_expect(ADDR_IRQ_STATUS, 32'h1, '1, $sformatf("%s: done when busy fell", what));
+      reg_write(ADDR_IRQ_STATUS, 32'h1);
+      if (ran && written == PHASE_CLEAR) model.clear();
+      allow_gout <= 1'b0;
+    end
+
+    // a new command is taken with OKAY and runs, with every voxel as the model has it
+    configure(grid);
+    run_grid_out(0, 1'b0);
+  endtask
+
+  // a CMD write met by hresetn in its address phase, in its data phase and in the cycle after, with the
+  // data bus of a master in reset carrying another phase code, and ahb_hready tied to ahb_hreadyout
+  task automatic test_reset_data_phase();
+    grid_config_t grid;
+    logic [2:0] written[3];
+    logic [31:0] bus[3];
+    ahb_tied = 1'b1;
+    power_up(40, 6);
+    grid = small_config(1, 1, 1, 'h1000);
+    written = '{PHASE_CLEAR, PHASE_GRID_OUT, PHASE_CLEAR};
+    bus = '{32'h5152_3594, 32'he6d8_0601, 32'h99c0_8c3a};
+    for (int offset = 0; offset < 2; offset++)
+      foreach (written[i]) data_phase_reset(grid, written[i], bus[i], offset);
+    foreach (written[i]) data_phase_reset(grid, written[i], bus[i], -1);
+  endtask

@@ -15,7 +15,7 @@ shift
 # design sources, the kit stand-ins, then the bench
 rtl_files=${RTL_FILES:-"rtl/pvb_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/pvb_pkg.sv$' | tr '\n' ' ')"}
 model_files="tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv"
-bench_files="tb/pvb_tb_pkg.sv tb/pvb_stream_source.sv tb/pvb_stream_sink.sv tb/pvb_port_checks.sv tb/pvb_tb.sv"
+bench_files="tb/pvb_tb_pkg.sv tb/pvb_stream_source.sv tb/pvb_stream_sink.sv tb/pvb_port_checks.sv tb/pvb_tb.sv tb/pvb_tb_state.sv"
 period_ns=0.714
 
 # reuse compiled objects across builds when ccache is installed
@@ -36,7 +36,8 @@ echo "build: $(echo "$(date +%s.%N) - $start" | bc | cut -c1-6) s"
 if [ $# -eq 0 ]; then
   set -- "+test=workload" "+test=cases" "+test=random +seed=1" "+test=random +seed=2" "+test=voxel" \
     "+test=ports" "+test=devox" "+test=uniform" "+test=ahb" "+test=reset_traffic" "+test=reset_handshake" \
-    "+test=reset_both +seed=3 +verilator+rand+reset+2"
+    "+test=reset_both +seed=3 +verilator+rand+reset+2" "+test=reset_power +seed=4 +verilator+rand+reset+2" \
+    "+test=reset_data_phase +seed=5"
 fi
 
 failed=0
