@@ -140,6 +140,14 @@ counts as an edge, so the plain form would clock the flops behind such a gate as
 were open, and a gate left closed through reset would not show. This rule matters only in
 four states, so the sign-off command's two-state runs are not affected by it.
 
+``test=reset_power`` and ``test=reset_data_phase`` run in two states only. Both tie
+``ahb_hready`` to ``ahb_hreadyout``, and from a start with every flop unknown the register
+file's address-phase capture then stays unknown through the reset, since its load enable is
+the unknown ``ahb_hready`` itself, so ``ahb_hreadyout`` never becomes known. A real flop holds 0
+or 1, and the two-state runs start such states at random. The sign-off command's bench takes
+neither run, because its list of twelve runs is full and ``test=reset_power`` forces flops
+inside the design.
+
 Mutants
 -------
 
