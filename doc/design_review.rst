@@ -5,7 +5,9 @@ Before design work the plan was checked against concrete cases by readers who ha
 in it, working from the requirements and the plan alone. They followed ordinary operation,
 limits and mode changes, and budgets step by step, and reported only faults that they
 could show with a failing case. R1 to R11 came from the first review and R12 to R16 from a
-second one. R17 and R18 were found on the layouts of release 1.0. Every fix below is part of the specification and the interface document. A
+second one. R17 and R18 were found on the layouts of release 1.0, and R19 and R20 in the
+RTL's reset behaviour at the AHB-Lite port after it. Every fix below is part of the
+specification and the interface document. A
 test named "bench run" is a run of the top-level testbench, and "open" means that nothing
 covers the case yet.
 
@@ -199,3 +201,28 @@ covers the case yet.
      - ``make boundary-table`` of the first release run of 1.1 (``flat-timing-8``): every group
        within its budgets at SS, TT and FF in both modes; ``make boundary-table-release-check``
        (a landing check) fails on release 1.0's table, as it must
+   * - R19
+     - high
+     - At power-up the address-phase capture, which has no reset, can hold a transfer that
+       no master made. With ``ahb_hready`` tied to ``ahb_hreadyout`` it held
+       ``ahb_hreadyout`` low through the whole reset, and after the reset the held write
+       completed: a held CMD write of GRID_OUT started a phase, and a held DIM, ORIGIN, SCALE
+       or IRQ_ENABLE write left that register at the bus value.
+     - During the reset only a transfer sampled at the last edge can hold
+       ``ahb_hreadyout`` low, so a stale capture holds it for one edge at most before the idle
+       bus replaces it (specification, Clocks, resets and modes).
+     - bench run ``test=reset_power`` (the capture forced to a held write to CMD, DIM,
+       ORIGIN_X, SCALE_X and IRQ_ENABLE at power-up and under both resets); fails on the RTL
+       before the fix
+   * - R20
+     - high
+     - A CMD write whose data phase ended at the first or second ``hclk`` edge that samples
+       ``hresetn`` low took its phase code from a master in reset, and its request stood
+       long enough for the core to start that phase: GRID_IN, CLEAR or SCATTER in place of
+       the written one.
+     - The request rises two edges after the data phase, so such a write's request meets
+       the synchronized reset and never rises; busy counts the extra stage (interface
+       document, The first access after a reset).
+     - bench run ``test=reset_data_phase`` (``hresetn`` falling before, in and after the data
+       phase, with another valid phase code on ``ahb_hwdata``); fails on the RTL before the
+       fix
