@@ -117,7 +117,13 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin -0.01 -setup_margin 0
-repair_timing -setup -setup_margin 0
+
+# Setup is repaired to 2 ps, and the repair may spend area as in the partition's flow. On release
+# 1.1's second layouts the first round mended the enable of u_feat_out's output gate to +0.2 ps,
+# the routes of that round left it at -0.2 ps, and the second round declined to buy it back at the
+# default rate.
+repair_area_per_period 10
+repair_timing -setup -setup_margin 2
 
 # Setup repair can rebuild the cone behind a port buffer, leaving a port that drives logic directly.
 set count 0

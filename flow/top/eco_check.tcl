@@ -40,11 +40,11 @@ foreach corner $corners {
 }
 close $out
 
-# clock-pin slew at TT, where sign-off holds it to 60 ps
+# Register clock-pin slew at TT, where sign-off holds it to 60 ps. Sign-off takes the registers'
+# pins alone (13,818 of them in top-clocks-23), so the clock gates and partition pins inside the
+# tree are left out here too.
 set clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ *DFF*" *] -filter "name == CLK"]
 set clock_pins [concat $clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*" *] -filter "name == CLK"]]
-set clock_pins [concat $clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == CLK"]]
-set clock_pins [concat $clock_pins [get_pins -quiet u_bank*/clk]]
 set slew_misses 0
 set worst_slew 0.0
 set worst_slew_pin ""
@@ -65,10 +65,10 @@ foreach pin $clock_pins {
   }
 }
 close $out
-puts [format "eco check: %d clock pins at TT, the highest slew %.1f ps at %s" [llength $clock_pins] $worst_slew $worst_slew_pin]
+puts [format "eco check: %d register clock pins at TT, the highest slew %.1f ps at %s" [llength $clock_pins] $worst_slew $worst_slew_pin]
 
 # The stage fails on negative slack at any corner, on any pin over a limit, on a port register over
-# 35.7 ps from the mean arrival, or on a clock pin over 60 ps of slew at TT.
+# 35.7 ps from the mean arrival, or on a register clock pin over 60 ps of slew at TT.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set over [expr {[file size $build/reports/eco_electrical.txt] > 0}]
@@ -81,5 +81,5 @@ if {$port_misses} {
   error "ECO missed: $port_misses port registers over 35.7 ps from the mean arrival ($build/reports/eco_port_registers.txt)"
 }
 if {$slew_misses} {
-  error "ECO missed: $slew_misses clock pins over 60 ps of slew at TT ($build/reports/eco_clock_slew.txt)"
+  error "ECO missed: $slew_misses register clock pins over 60 ps of slew at TT ($build/reports/eco_clock_slew.txt)"
 }
