@@ -123,3 +123,41 @@ TT. What this decided: the fix of ``1ca874b`` is not enough as it stands. The ne
 strengthen that driver, or to keep the leaf buffer and strengthen the one above it, so that the
 register moves earlier with its slew in hand, and to have the ECO check read the clock slew at the
 moved pins; neither has been written or run yet.
+
+Second run, at 93ae3bf
+----------------------
+
+A clone at ``93ae3bf``, with the AHB-Lite reset mend of ``6dc4891`` in its RTL and the widened
+driver of the port-register move in its flow, ran ``make signoff SIGNOFF_RUN_JOBS=14`` with an
+empty ``build/`` from 12:11 UTC. At 12:33, after the partition's step had passed and while the
+top's layout flow ran, the checkout was moved to ``1f29066``, which changed only documents, a
+run record and the testbench; no layout step reads them. ``make signoff`` printed::
+
+    pass signoff-bank (1125 s)
+    FAIL signoff-top (830 s)
+    ...
+    1 passed, 10 failed
+
+Every step after the top's failed for want of its layout. ``bank-signoff-10`` passed with the
+figures of ``bank-signoff-9``, on the same partition (``final.def`` f491a2e6...). The top's
+flow stopped at its ECO check::
+
+    eco check: 1614 port registers at SS, the farthest u_grid_out.last_sent$_SDFF_PP0_/CLK at -28.3 ps from the mean
+    eco check: 13881 clock pins at TT, the highest slew 76.0 ps at gen_bank_gate[0].u_gate.u_cell/CLK
+    eco check: setup -0.2 ps, hold 1.9 ps, electrical violators none
+    Error: eco_check.tcl, 79 ECO timing missed on extracted wires
+
+The worst path ran from ``ft_tready`` (285 ps of input delay after the mean clock arrival of
+450.6 ps at SS) through four BUFx12f to the enable of ``u_feat_out.u_output_gate``, a clock gate
+whose clock arrives at 301.3 ps. The first ECO round had mended it from -1.4 ps to +0.2 ps, the
+routes of that round left it at -0.2 ps, and the second round stopped with the note that further
+steps gained less than they cost. No port register was over 28 ps late, so the ECO moved none,
+and the widened driver was not exercised on this layout.
+
+What this decided (``0cda711``): the top's setup repair aims at 2 ps and may spend 10 of area per
+period, as the partition's flow does. On a copy of this routed top the first round then reached
++1.3 ps, the routes left +0.8 ps, and the check read setup +0.8 ps at SS and hold +1.9 ps at FF.
+The clock slew check now takes the register clock pins alone (13,820 on this layout, the 13,818
+of ``top-clocks-23`` and the two new registers of the mend), as sign-off counts them; the clock
+gate above read 76.0 ps and is not one of them. The highest register clock slew at TT is
+24.3 ps.
