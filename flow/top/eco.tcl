@@ -107,6 +107,122 @@ foreach net_name [dict keys $joined] {
   }
 }
 
+# A clock gate high in the tree can stand far from the logic that forms its enable, which the setup
+# repair can then only buffer across. On the layouts of the mended RTL the enable of u_feat_out's
+# output gate ran from ft_tready through the middle of the die and back 107 um to the gate; the
+# repair brought it to +0.8 ps, and sign-off, which counts the port delay from another register near
+# the mean arrival, read -2.6 ps. An enable with less than 5 ps of setup whose last gate stands over
+# 50 um from its clock gate gets a copy of that gate, and of each inverter in front of it, beside the
+# clock gate. A copied inverter takes its input from the copy of that signal along its buffer chain
+# whose driver is nearest the clock gate.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc driver_of {net} {
+  set driver [$net getFirstOutput]
+  expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}
+}
+
+proc is_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+
+proc nearest_copy {net place} {
+  set best $net
+  set best_distance Inf
+  while {[set driver [driver_of $net]] ne "NULL"} {
+    set gap [distance [centre $driver] $place]
+    if {$gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+    if {![is_buffer $driver]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $best
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco: [$inst getName] has no output"
+}
+
+proc place_beside {inst place} {
+  $inst setLocation [lindex $place 0] [lindex $place 1]
+  $inst setPlacementStatus PLACED
+}
+
+set prefix enable_copy_[string map {_eco {}} $eco_to]
+set copies 0
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == ENA"] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack >= 5.0} {
+    continue
+  }
+  set gate [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set place [centre $gate]
+  set enable [[$gate findITerm ENA] getNet]
+  set logic [driver_of $enable]
+  while {$logic ne "NULL" && [is_buffer $logic]} {
+    set logic [driver_of [[$logic findITerm A] getNet]]
+  }
+  if {$logic eq "NULL" || [regexp {DF|DHL|DLL|ICG} [[$logic getMaster] getName]]
+      || [distance [centre $logic] $place] < 50 * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  set copy [odb::dbInst_create $block [$logic getMaster] ${prefix}_$copies]
+  place_beside $copy $place
+  foreach iterm [$logic getITerms] {
+    set net [$iterm getNet]
+    set target [$copy findITerm [[$iterm getMTerm] getName]]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set source [driver_of $net]
+    if {$source ne "NULL" && [string match INV* [[$source getMaster] getName]]} {
+      set inverter [odb::dbInst_create $block [$source getMaster] ${prefix}_${copies}_[[$iterm getMTerm] getName]]
+      place_beside $inverter $place
+      [$inverter findITerm A] connect [nearest_copy [[$source findITerm A] getNet] $place]
+      set inverted [odb::dbNet_create $block ${prefix}_${copies}_[[$iterm getMTerm] getName]]
+      [output_of $inverter] connect $inverted
+      $target connect $inverted
+    } else {
+      $target connect $net
+    }
+  }
+  set copied [odb::dbNet_create $block ${prefix}_$copies]
+  [output_of $copy] connect $copied
+  [$gate findITerm ENA] disconnect
+  [$gate findITerm ENA] connect $copied
+
+  # a buffer of the old enable left driving nothing goes with its net
+  while {[llength [$enable getITerms]] == 1 && [set driver [driver_of $enable]] ne "NULL" && [is_buffer $driver]} {
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $enable
+    set enable $upstream
+  }
+  if {[llength [$enable getITerms]] == 1 && [set driver [driver_of $enable]] ne "NULL"} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $enable
+  }
+  puts [format "eco: enable of %s at %.1f ps copied beside it from %s" [$gate getName] $slack [$logic getName]]
+  incr copies
+}
+puts "eco: $copies clock gate enables copied beside their gates"
+
 # Slew is kept 5% inside the limits. Hold is met on these parasitics, which are sign-off's, with the
 # constraints' uncertainty and no further margin. The margin is just under zero, as on the routes:
 # at zero the repair also padded 1,790 ends that met narrowly, with 1,386 buffers (top-route-14).
@@ -180,6 +296,23 @@ puts "eco: $changed nets routed again"
 
 global_route -end_incremental -congestion_report_file $build/reports/${eco_to}_congestion.rpt
 detailed_route -output_drc $build/reports/${eco_to}_drc.rpt -verbose 1
+
+# The nets that keep markers are routed once more, twice at most. On the layouts of the mended RTL
+# the second round left three markers on the wide M7 wire of one partition crossing beside its
+# driver.
+for {set pass 0} {$pass < 2 && [file size $build/reports/${eco_to}_drc.rpt] > 0} {incr pass} {
+  set report [open $build/reports/${eco_to}_drc.rpt]
+  set marked [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $report]] { set name }]]
+  close $report
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $marked] nets with markers routed again"
+  detailed_route -output_drc $build/reports/${eco_to}_drc.rpt -verbose 1
+}
 check_wiring
 cell_report $build/reports/${eco_to}_cells.txt
 
