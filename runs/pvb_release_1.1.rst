@@ -161,3 +161,33 @@ The clock slew check now takes the register clock pins alone (13,820 on this lay
 of ``top-clocks-23`` and the two new registers of the mend), as sign-off counts them; the clock
 gate above read 76.0 ps and is not one of them. The highest register clock slew at TT is
 24.3 ps.
+
+Third run, at 0cda711, stopped
+------------------------------
+
+A clean clone of ``0cda711`` began ``make signoff SIGNOFF_RUN_JOBS=14`` at 12:54 UTC. Its
+partition step passed (1084 s). While its top was being laid out, a scratch checkout timed the
+ECO'd top of the same flow with ``signoff run signoff/pvb.toml --only slack,electrical -j 4``
+(``top-slack-24``)::
+
+    FAIL  slack        35 of 36 items passed, 1184 s
+            fail setup/func/SS: -0.00259 ns (at least 0), ft_tready to u_feat_out.u_output_gate.u_cell/ENA
+
+The flow's check had read +0.8 ps on the same path. Sign-off counts the port delay from the
+register nearest the mean arrival of its own session at each corner (here
+``u_grid_out.link_data[216]``, 453.9 ps at SS); the flow's constraints, read with two corners and
+before the extraction, took a register at 450.6 ps. The run was stopped at 13:21 during the top's
+routing, since its top could not pass. A setup repair at 6 ps with area 30 per period, tried on
+the scratch copy, ended its first round at -1.2 ps and left router markers in its second.
+
+What this decided (``c6b38bd``): the ECO copies the enable's OAI21 and the inverter in front of it
+beside the clock gate, with the inverter fed from the buffer of the ``ft_tready`` chain nearest
+the gate (30 um away, where the path had run 300 um west and 107 um back). The ECO check then read
+setup +7.9 ps at SS and hold +1.9 ps at FF on the scratch copy. The second round's routes left three
+markers on the wide M7 wire of one partition crossing, and the ECO now routes nets that keep
+markers once more, twice at most; one pass cleared them.
+
+The ECO check's new clock slew listing was seen to fail on a bad input: on a copy of the routed
+top with one leaf clock buffer of 28 registers swapped to HB1xp67, it read 240.0 ps at TT and
+listed the 28 register clock pins over 60 ps (the check also failed on that copy's timing, setup
+-9.7 ps and hold -156.0 ps, which it reports first).

@@ -136,3 +136,7 @@ clock-report-6,pvb,clock report (first release run of 1.1),not read,not read,not
 idle-power-6,pvb,idle power (first release run of 1.1),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_release_1.1.rst
 top-route-23,pvb,ECO check (scratch; port-register ECO),9.8,0.0,2.4,not read,not read,not kept,not read,not read,pvb_release_1.1.rst
 top-clocks-23,pvb,sign-off slack and clocks only (scratch; failed clock slew at TT),not read,not read,not read,not run,not run,not kept,not read,not read,pvb_release_1.1.rst
+bank-signoff-10,pvb_bank,sign-off (second release run of 1.1; same partition as bank-signoff-9),10.7,0.0,7.2,not read,not read,not kept,30002,not read,pvb_release_1.1.rst
+top-route-24,pvb,ECO check (second release run of 1.1; stopped the run),-0.2,-0.2,1.9,not read,not read,not kept,not read,not read,pvb_release_1.1.rst
+top-slack-24,pvb,sign-off slack and electrical only (scratch; ECO repair at 2 ps),-2.6,-2.6,2.0,not run,not run,not kept,not read,not read,pvb_release_1.1.rst
+top-route-25,pvb,ECO check (scratch; enable copied beside its clock gate),7.9,0.0,1.9,not read,0,not kept,67971,17.3,pvb_release_1.1.rst
