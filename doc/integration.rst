@@ -352,215 +352,6 @@ ir-levels``) cuts each pin into 10 um pieces to do the same, which reads less. B
 judged. A static drop grows with the current that the grid carries: with the grid as released,
 the top's 2.29% would reach its 2.5% at about 436 mW for the unit.
 
-Software sequence for a pass).
-
-The voxel memories are not cleared by either reset, so the first pass after power-up starts
-with CLEAR.
-
-Clock latency
--------------
-
-The unit's port budgets count from the clock at its own register nearest the mean clock arrival
-of its flops, not from its clock pin. To meet them, the cluster's tree must reach its own flops
-that exchange data with the unit that much later than the unit's ``clk`` or ``hclk`` pin, at the
-corner at which the cluster closes its timing. The timing views (Views) carry this latency as
-the least and greatest clock tree path from each clock pin, in tables over the input transition.
-The table below gives them for a rising edge of 20 ps at the pin, from the views of the release
-run, and the mean arrival at the unit's flops that the budgets count from, as ``top-signoff-7``
-measured it. The views count from the pin itself, since they are written without the input
-drivers, while the mean arrival counts from the input of the BUFx4 that the constraints drive the
-pin with, so it holds that buffer's delay as well.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 12 22 22 30
-
-   * - Clock
-     - Corner
-     - Least (ps)
-     - Greatest (ps)
-     - Mean arrival, the budgets' reference (ps)
-   * - ``clk``
-     - SS
-     - 393.9
-     - 451.5
-     - 429.3
-   * - ``clk``
-     - TT
-     - 319.7
-     - 363.2
-     - 343.2
-   * - ``clk``
-     - FF
-     - 280.4
-     - 319.3
-     - 298.4
-   * - ``hclk``
-     - SS
-     - 193.6
-     - 211.0
-     - 227.2
-   * - ``hclk``
-     - TT
-     - 164.2
-     - 174.5
-     - 181.9
-   * - ``hclk``
-     - FF
-     - 146.4
-     - 155.4
-     - 158.5
-
-The partitions' flops are reached at 406.1 to 443.0 ps at SS without derate and their SRAM clock pins
-at 408.1 to 441.5 ps, within the spread of the top's flops (410.7 to 447.6 ps), and the latest
-derated arrival is 479.3 ps, against the unit's limit of 650 ps (``clock-report-5``). ``clk`` and
-``hclk`` need no balance between them.
-
-Port timing
------------
-
-The budgets below are the external delays at the unit's pins, counted from the reference of
-Clock latency, in ``func`` mode. The returning ready of each stream has the budget of its
-stream. In ``shift`` mode every port has 2.0 ns on the clock of the logic behind it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Ports
-     - Input delay
-     - Output delay
-   * - ``pt0_*``, ``pt1_*``
-     - 300 ps
-     - 300 ps (``tready``)
-   * - ``ft_*``
-     - 285 ps (``tready``)
-     - 285 ps
-   * - ``gout_*``, ``gin_*``
-     - 380 ps
-     - 380 ps
-   * - ``ahb_*``, ``irq``
-     - 800 ps
-     - 800 ps
-   * - ``rst_n``, ``scan_en``, ``scan_in[38:0]``, ``scan_out[38:0]``
-     - 300 ps on ``clk``
-     - 300 ps on ``clk``
-   * - ``hresetn``, ``scan_in[39]``, ``scan_out[39]``
-     - 300 ps on ``hclk``
-     - 300 ps on ``hclk``
-
-Each input is timed with a BUFx4 driver and each output with a 10 fF load.
-
-Inside the unit, each boundary path between the top and a partition is shared by the partition
-budgets (Polegate-PVB partition budgets document), one pair for each port group, counted from the
-partition's own reference register. The partition is closed against them alone, the top's flow is
-held to the rest of each path, and ``make boundary-table`` checks both shares in flat timing at
-every mode and corner. They concern the unit's integrator only where a partition is replaced or
-rebuilt: a new partition must meet these pairs alone.
-
-==============================================  ==========  ==========
-Ports of ``pvb_bank``                           Max (ps)    Min (ps)
-==============================================  ==========  ==========
-``req_valid``                                   491         18
-``req_op``                                      376         16
-``req_voxel``                                   513         19
-``req_beat``                                    523         38
-``req_frac_x``, ``req_frac_y``, ``req_frac_z``  353, 338,   15, 16, 14
-                                                338
-``req_sel_x``, ``req_sel_y``, ``req_sel_z``     349, 342,   18, 12, 20
-                                                408
-``req_outside``                                 523         16
-``req_data``                                    464         17
-``rst_n``                                       449         22
-``scan_in``                                     490         63
-``scan_en``                                     400         0
-``rsp_valid`` (output)                          406         -36
-``rsp_sat`` (output)                            405         -29
-``rsp_data`` (output)                           511         -29
-``scan_out`` (output)                           427         -18
-==============================================  ==========  ==========
-
-Supply and bumps
-----------------
-
-The unit's supply pins are VDD and VSS on M9 alone, 59 straps of each rail, 1.6 um wide, over
-the whole height of the die at a pitch of 10 um: VSS at x = 2.54 + 10k um and VDD at x = 7.54 +
-10k um, for k from 0 to 58. Supply enters at feed points on a 50 um bump array of each rail,
-each point on the M9 strap of its rail.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 30 30 15 15
-
-   * - Rail
-     - x (um)
-     - y (um)
-     - Points
-     - Mean current
-   * - VDD
-     - 27.54 + 50i, i from 0 to 11
-     - 25 + 50j, j from 0 to 8
-     - 108
-     - 5.3 mA
-   * - VSS
-     - 52.54 + 50i, i from 0 to 10
-     - 50 + 50j, j from 0 to 8
-     - 99
-     - 5.7 mA
-
-The two rails' points are 25 um apart on each axis. signoff/pvb_bumps.toml lists every point,
-and flow/top/bumps.py writes it from the top's DEF. The unit draws 397.8 mW at TT
-(``top-signoff-7``), 374.7 mW of it in the eight partitions (``bank-signoff-8``), whose SRAM
-power is the specification's estimate, so about 568 mA at 0.7 V. Each partition takes its supply
-on 22 VDD and 22 VSS straps of 0.312 um on M5, which the top's M6 straps cross.
-
-The static drop limit of 3% on each rail is shared out between the unit's levels, since their
-drops add: 1.0% inside each partition and 2.0% in the top, from the feed points to the
-partitions' pins and the top's cells. The unit's 3% therefore counts from the feed points. The
-cluster grid must connect every feed point and hold each at the nominal supply, and its own drop
-up to the bumps is not part of the unit's 3%.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 14 14 36
-
-   * - Level
-     - Limit
-     - VDD
-     - VSS
-     - Run
-   * - partition
-     - 1.0%
-     - 0.29%
-     - 0.29%
-     - ``bank-signoff-8``, an estimate on the SRAM power estimates
-   * - top, the sign-off command's analysis
-     - 2.0%
-     - 2.16%
-     - 2.28%
-     - ``top-signoff-7``, open
-   * - top, own analysis
-     - 2.0%
-     - 0.75%
-     - 1.04%
-     - ``make ir-levels`` of the release run, on the layout of ``top-signoff-7``
-   * - sum, with the own analysis
-     - 3%
-     - 1.04%
-     - 1.33%
-     - ``make ir-levels`` of the release run
-   * - sum, with the command's figure
-     - 3%
-     - 2.45%
-     - 2.57%
-     - ``bank-signoff-8`` and ``top-signoff-7``, for information
-
-The command's analysis draws each partition's current at the middle of each of its supply pins,
-so that the top's mesh carries the whole of it to one row across the partition. The partition's
-cells draw it along the pins, and the own analysis (``make ir-spread``, summed by ``make
-ir-levels``) cuts each pin into 10 um pieces to do the same. Its figure stands in for the
-command's, which stays open.
-
 Software sequence for a pass
 ----------------------------
 
