@@ -164,6 +164,7 @@ proc place_beside {inst place} {
   $inst setPlacementStatus PLACED
 }
 
+# an instance and a net of one name break the netlist's readers, so the nets take a suffix
 set prefix enable_copy_[string map {_eco {}} $eco_to]
 set copies 0
 foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == ENA"] {
@@ -195,14 +196,14 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ 
       set inverter [odb::dbInst_create $block [$source getMaster] ${prefix}_${copies}_[[$iterm getMTerm] getName]]
       place_beside $inverter $place
       [$inverter findITerm A] connect [nearest_copy [[$source findITerm A] getNet] $place]
-      set inverted [odb::dbNet_create $block ${prefix}_${copies}_[[$iterm getMTerm] getName]]
+      set inverted [odb::dbNet_create $block ${prefix}_${copies}_[[$iterm getMTerm] getName]_net]
       [output_of $inverter] connect $inverted
       $target connect $inverted
     } else {
       $target connect $net
     }
   }
-  set copied [odb::dbNet_create $block ${prefix}_$copies]
+  set copied [odb::dbNet_create $block ${prefix}_${copies}_net]
   [output_of $copy] connect $copied
   [$gate findITerm ENA] disconnect
   [$gate findITerm ENA] connect $copied
