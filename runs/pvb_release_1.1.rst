@@ -191,3 +191,30 @@ The ECO check's new clock slew listing was seen to fail on a bad input: on a cop
 top with one leaf clock buffer of 28 registers swapped to HB1xp67, it read 240.0 ps at TT and
 listed the 28 register clock pins over 60 ps (the check also failed on that copy's timing, setup
 -9.7 ps and hold -156.0 ps, which it reports first).
+
+Fourth run, at c6b38bd
+----------------------
+
+A clean clone of ``c6b38bd`` ran ``make signoff SIGNOFF_RUN_JOBS=14`` from 13:44 UTC. The
+partition passed again (960 s, the figures of ``bank-signoff-9``). The top's flow copied the
+enable of ``u_feat_out.u_output_gate`` beside the gate, as on the scratch copy, and came out byte
+for byte as that copy (``final.def`` 7e4f1c67..., ``final.v`` 8f0ba63c...). Its sign-off step
+(``top-signoff-9``, 3987 s with the top's rebuild) ended::
+
+    SIGNOFF FAIL pvb (not signed off): 21 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, power, ir, parasitics
+
+    ERROR power        0 of 1 items passed, 1512 s
+            error run: yosys exited with 1: .../layout/final.v:209024: ERROR: Cannot add cell
+            `\enable_copy_7_3_0' because a signal with the same name was already created
+    FAIL  parasitics   0 of 3 items passed, 1533 s
+            fail SS: 2 of 73403 loaded nets have no or partial parasitics (unrouted or open?):
+            enable_copy_7_3_0, enable_copy_7_3_0_A2
+
+The ECO had given each copied gate and its output net one name, and every check that reads the
+final netlist refused it. The checks that read the layout and timing passed: slack 36 of 36
+(setup +4.8 ps at SS, hold +2.0 ps at FF), clocks 16 of 16 (skew 45.3 ps, port registers within
+28.2 ps of the mean, the highest register clock slew 24.3 ps), electrical, DRC, routing, LVS,
+grid and macros; so did design, bench, coverage (lines 99.4%, branches 98.4%) and mutants
+(96.7%, control 100%). The run was stopped after this step. What this decided (``b1462c3``): the
+copied enable's nets take the suffix ``_net``.

@@ -140,3 +140,4 @@ bank-signoff-10,pvb_bank,sign-off (second release run of 1.1; same partition as 
 top-route-24,pvb,ECO check (second release run of 1.1; stopped the run),-0.2,-0.2,1.9,not read,not read,not kept,not read,not read,pvb_release_1.1.rst
 top-slack-24,pvb,sign-off slack and electrical only (scratch; ECO repair at 2 ps),-2.6,-2.6,2.0,not run,not run,not kept,not read,not read,pvb_release_1.1.rst
 top-route-25,pvb,ECO check (scratch; enable copied beside its clock gate),7.9,0.0,1.9,not read,0,not kept,67971,17.3,pvb_release_1.1.rst
+top-signoff-9,pvb,sign-off (fourth release run of 1.1; netlist readers refused a name),4.8,0.0,2.0,not read,0,not kept,67971,not read,pvb_release_1.1.rst
