@@ -181,9 +181,9 @@ covers the case yet.
        limits of both levels, specification Power grid), with the grid as released. ``make
        ir-levels`` adds, per rail, the command's figures of both levels, and the partition's
        figure to the own analysis of the top, and fails if either sum passes 3%.
-     - first release run of 1.1: the partition's analysis 0.33% (``bank-signoff-9``) and the
-       top's 2.29% (``top-signoff-8``), each within its share, and ``make ir-levels`` of the same
-       run within 3% per rail; seen to fail with the partition's analysis given as the top's
+     - release run of 1.1: the partition's analysis 0.33% (``bank-signoff-11``) and the top's
+       2.28% (``top-signoff-10``), each within its share, and ``make ir-levels`` of the same run
+       within 3% per rail; seen to fail with the partition's analysis given as the top's
    * - R18
      - high
      - The partition was closed against budgets taken from an earlier top. The top was then
@@ -198,7 +198,7 @@ covers the case yet.
        slack, so that it is held to its share; ``make boundary-table`` fails where a need lies
        outside its budget in any mode and corner, or where flat slack is negative, and
        ``make boundary-table-release-check`` shows it failing on release 1.0's table.
-     - ``make boundary-table`` of the first release run of 1.1 (``flat-timing-8``): every group
+     - ``make boundary-table`` of the release run of 1.1 (``flat-timing-9``): every group
        within its budgets at SS, TT and FF in both modes; ``make boundary-table-release-check``
        (a landing check) fails on release 1.0's table, as it must
    * - R19

@@ -10,10 +10,10 @@ Polegate-PVB interface document, and the budgets between the unit's two levels i
 Polegate-PVB partition budgets document. The views of the hardened unit and the command that
 builds them are given under Views.
 
-Figures below name the run that made them. They come from the release run of release 1.0, one
-``make signoff`` from a clean checkout of ``9583713`` (the partition of ``bank-signoff-8``, the top
-of ``top-signoff-7``, flat timing ``flat-timing-6``), and the views that ``make views`` built from
-its layouts, unless another run is named.
+Figures below name the run that made them. They come from the release run of release 1.1, one
+``make signoff`` from a clean checkout of ``b1462c3`` (the partition of ``bank-signoff-11``, the
+top of ``top-signoff-10``, flat timing ``flat-timing-9``), and the views that ``make views`` built
+from its layouts, unless another run is named.
 
 Pins
 ----
@@ -154,7 +154,7 @@ that exchange data with the unit that much later than the unit's ``clk`` or ``hc
 corner at which the cluster closes its timing. The timing views (Views) carry this latency as
 the least and greatest clock tree path from each clock pin, in tables over the input transition.
 The table below gives them for a rising edge of 20 ps at the pin, from the views of the release
-run, and the mean arrival at the unit's flops that the budgets count from, as ``top-signoff-7``
+run, and the mean arrival at the unit's flops that the budgets count from, as ``top-signoff-10``
 measured it. The views count from the pin itself, since they are written without the input
 drivers, while the mean arrival counts from the input of the BUFx4 that the constraints drive the
 pin with, so it holds that buffer's delay as well.
@@ -170,39 +170,39 @@ pin with, so it holds that buffer's delay as well.
      - Mean arrival, the budgets' reference (ps)
    * - ``clk``
      - SS
-     - 393.9
-     - 451.5
-     - 429.3
+     - 383.8
+     - 440.6
+     - 424.5
    * - ``clk``
      - TT
-     - 319.7
-     - 363.2
-     - 343.2
+     - 310.8
+     - 357.6
+     - 340.1
    * - ``clk``
      - FF
-     - 280.4
-     - 319.3
-     - 298.4
+     - 268.5
+     - 315.7
+     - 295.9
    * - ``hclk``
      - SS
-     - 193.6
-     - 211.0
-     - 227.2
+     - 246.9
+     - 261.2
+     - 261.1
    * - ``hclk``
      - TT
-     - 164.2
-     - 174.5
-     - 181.9
+     - 203.7
+     - 211.3
+     - 209.3
    * - ``hclk``
      - FF
-     - 146.4
-     - 155.4
-     - 158.5
+     - 177.2
+     - 185.0
+     - 182.1
 
-The partitions' flops are reached at 406.1 to 443.0 ps at SS without derate and their SRAM clock pins
-at 408.1 to 441.5 ps, within the spread of the top's flops (410.7 to 447.6 ps), and the latest
-derated arrival is 479.3 ps, against the unit's limit of 650 ps (``clock-report-5``). ``clk`` and
-``hclk`` need no balance between them.
+The partitions' flops are reached at 407.5 to 435.0 ps at SS without derate and their SRAM clock
+pins at 413.3 to 430.1 ps, within the spread of the top's flops (396.1 to 441.2 ps), and the
+latest derated arrival is 471.9 ps, against the unit's limit of 650 ps (``clock-report-7``).
+``clk`` and ``hclk`` need no balance between them.
 
 Port timing
 -----------
@@ -297,9 +297,9 @@ each point on the M9 strap of its rail.
      - 5.7 mA
 
 The two rails' points are 25 um apart on each axis. signoff/pvb_bumps.toml lists every point,
-and flow/top/bumps.py writes it from the top's DEF. The unit draws 397.8 mW at TT
-(``top-signoff-7``), 374.7 mW of it in the eight partitions (``bank-signoff-8``), whose SRAM
-power is the specification's estimate, so about 568 mA at 0.7 V. Each partition takes its supply
+and flow/top/bumps.py writes it from the top's DEF. The unit draws 398.2 mW at TT
+(``top-signoff-10``), 374.9 mW of it in the eight partitions (``bank-signoff-11``), whose SRAM
+power is the specification's estimate, so about 569 mA at 0.7 V. Each partition takes its supply
 on 22 VDD and 22 VSS straps of 0.312 um on M5, which the top's M6 straps cross.
 
 The static drop limit of 3% on each rail is shared out between the unit's levels, since their
@@ -307,8 +307,7 @@ drops add: 0.5% inside each partition and 2.5% in the top, from the feed points 
 partitions' pins and the top's cells (specification, Power grid; release 1.0 had 1.0% and 2.0%).
 The unit's 3% therefore counts from the feed points. The cluster grid must connect every feed
 point and hold each at the nominal supply, and its own drop up to the bumps is not part of the
-unit's 3%. The figures below are those of the first release run of 1.1, on the grid as
-released; release 1.0's run read 0.29% in the partition and 2.16% and 2.28% in the top.
+unit's 3%. The figures below are those of the release run of 1.1, on the grid as released.
 
 .. list-table::
    :header-rows: 1
@@ -323,16 +322,16 @@ released; release 1.0's run read 0.29% in the partition and 2.16% and 2.28% in t
      - 0.5%
      - 0.33%
      - 0.27%
-     - ``bank-signoff-9``, an estimate on the SRAM power estimates
+     - ``bank-signoff-11``, an estimate on the SRAM power estimates
    * - top, the sign-off command's analysis
      - 2.5%
-     - 2.17%
-     - 2.29%
-     - ``top-signoff-8``
+     - 2.16%
+     - 2.28%
+     - ``top-signoff-10``
    * - top, own analysis
      - for information
-     - 0.81%
-     - 0.95%
+     - 0.88%
+     - 0.99%
      - ``make ir-levels`` of the same run
    * - sum, with the command's figure
      - 3%
@@ -341,8 +340,8 @@ released; release 1.0's run read 0.29% in the partition and 2.16% and 2.28% in t
      - ``make ir-levels`` of the same run
    * - sum, with the own analysis
      - 3%
-     - 1.14%
-     - 1.22%
+     - 1.21%
+     - 1.26%
      - ``make ir-levels`` of the same run
 
 The command's analysis draws each partition's current at the middle of each of its supply pins,
@@ -350,7 +349,8 @@ so that the top's mesh carries the whole of it to one row across the partition. 
 cells draw it along the pins, and the own analysis (``make ir-spread``, summed by ``make
 ir-levels``) cuts each pin into 10 um pieces to do the same, which reads less. Both sums are
 judged. A static drop grows with the current that the grid carries: with the grid as released,
-the top's 2.29% would reach its 2.5% at about 436 mW for the unit.
+the top's 2.28% would reach its 2.5% at about 436 mW for the unit, which draws 398.2 mW
+(``top-signoff-10``).
 
 Software sequence for a pass
 ----------------------------
@@ -390,8 +390,8 @@ Idle behaviour
 Between phases every bank clock is stopped at its root gate, every stream ``tready`` and
 ``tvalid`` is low, and only the AHB-Lite block, the handshakes and the phase sequencer are
 clocked. The voxel memories keep their contents while idle and through both resets. Idle
-standard-cell power is at most 15% of full-load power, and measured 8.46% (7.64 mW against
-90.2 mW at TT) on the final layouts of the release run (``idle-power-5``). Either clock
+standard-cell power is at most 15% of full-load power, and measured 8.48% (7.705 mW against
+90.892 mW at TT) on the final layouts of the release run (``idle-power-7``). Either clock
 may be stopped while the unit is idle with no command or snapshot pending.
 
 Scan
@@ -405,11 +405,12 @@ timed at either level.
 
 A partition chain reaches the south pins through one pipeline flop at each end, so chain
 ``4k + j`` holds chain j of ``u_bankk`` and two more flops. The lengths below were traced on the
-netlists of ``bank-signoff-8`` and ``top-signoff-7`` by the tracer that ``make scan-final`` runs
-(tb/scan/chains.py). The top's chains are stitched by location, so their lengths and inversions
-change from layout to layout. ``make scan-final`` of the release run shifted through every chain
-of these netlists (5,848 cycles of 10 ns, no chain failed). Inverted means that ``scan_out``
-returns the complement of what entered.
+netlists of ``bank-signoff-11`` and ``top-signoff-10`` by the tracer that ``make scan-final``
+runs (tb/scan/chains.py). The top's chains are stitched by location, so their lengths and
+inversions change from layout to layout. In the release run the build of the top's shift
+simulation failed at the link; run again in the release checkout, ``make scan-final`` shifted
+through every chain of these netlists (5,845 cycles of 10 ns, no chain failed). Inverted means
+that ``scan_out`` returns the complement of what entered.
 
 .. list-table::
    :header-rows: 1
@@ -435,51 +436,38 @@ returns the complement of what entered.
      - 1,901
      - yes
      - the top's ``clk`` flops
-   * - 34
+   * - 34, 35
      - ``clk``
-     - 1,904
-     - no
+     - 1,903
+     - yes
      - the top's ``clk`` flops
-   * - 35, 38
+   * - 38
      - ``clk``
      - 1,902
      - no
      - the top's ``clk`` flops
    * - 39
      - ``hclk``
-     - 442
+     - 444
      - no
      - the top's ``hclk`` flops
 
-Loading every chain takes 1,904 shift cycles. Only the shift has been simulated. Capture and
+Loading every chain takes 1,903 shift cycles. Only the shift has been simulated. Capture and
 test patterns have not been run.
 
 Known misses
 ------------
 
-Release 1.0 is the current release. Its partition is signed off (``bank-signoff-8``); its top
-ended SIGNOFF OPEN on the IR row alone (``top-signoff-7``, 2.16% and 2.28% against the then 2.0%),
-which the new split of the drop limit closes. Release 1.1 is not declared. Its first release run
-(``runs/pvb_release_1.1.rst``) signed the partition off (``bank-signoff-9``), met every partition
-budget at both ends in flat timing at every mode and corner (``flat-timing-8``), and passed the
-top's IR row (2.17% and 2.29% against 2.5%), but the top ended SIGNOFF FAIL (``top-signoff-8``):
-one port register, ``u_grid_out.link_valid``, was clocked 45.3 ps after the mean arrival at SS,
-against 35.7 ps. Each item below is open.
+Release 1.1 is signed off at both levels (``bank-signoff-11``, ``top-signoff-10``) and passed
+its release bars. Each item below is open.
 
-- Port register skew: the top's ECO stage now moves such a register up the tree and its check
-  fails on any port register over 35.7 ps from the mean; on the same layouts in a scratch
-  checkout the farthest stood at +31.0 ps at SS, but the moved register's clock slew rose to
-  75.0 ps at TT, over sign-off's 60 ps. The move still needs a stronger driver, and a clean ``make
-  signoff`` and ``make release`` of the flow have not been run.
-- The views of the layouts of release 1.1 have not been built; the clock latency table above
-  and the views below are release 1.0's.
-- Scan: only the shift has been simulated; capture and test patterns have not been run. The
-  chain lengths above are those of release 1.0, and the first release run of 1.1 traced the same
-  lengths.
+- In the release run the build of the top's scan shift simulation failed at the link, and the
+  step passed when run again on the same netlists; the cause is not established.
+- Scan: only the shift has been simulated; capture and test patterns have not been run.
 - Figures that rest on the SRAMs' typical-only views are estimates: the SRAM paths, which take a
   10% derate as in sign-off, the unit's timing views, the power and the IR drop.
 - The testbench leaves one mutant alive, the count-2 average bit of the devoxelizer, with 96.7%
-  of the mutants killed (``top-signoff-7``, and the same in ``top-signoff-8``).
+  of the mutants killed (``top-signoff-10``).
 
 Views
 -----

@@ -1,38 +1,42 @@
-Polegate-PVB release 1.0
+Polegate-PVB release 1.1
 ========================
 
-Release 1.0 of Polegate-PVB is the point-voxel branch unit as a hardened top ``pvb`` over eight
+Release 1.1 of Polegate-PVB is the point-voxel branch unit as a hardened top ``pvb`` over eight
 instances of the hardened partition ``pvb_bank``, in ASAP7 at 1.4 GHz. It is commit
-``ab2694c``, which the README names and which records the release run below, and ``make`` builds it
-from a clean checkout with the installed tools. Every file that the flow reads is as at
-``9583713``, the checkout of the release run; the commits since changed documents and records only.
+``@RELEASE@``, which the README names and which records the release run below, and ``make``
+builds it from a clean checkout with the installed tools. Every file that the flow reads is as
+at ``c6b38bd``, the checkout of the release run; the commits since changed documents and records
+only. Release 1.0 is commit ``ab2694c``, and its notes are in that commit.
 
-An earlier declaration of release 1.0, at ``fbe0dae``, is withdrawn. Its partition was closed
-against the specification's first estimates of the port budgets (400 ps for every input and 450 ps
-for every output). The placed top was then seen to need more than those on the request data, voxel
-and beat inputs and the response data outputs, and a later hold on two outputs. Its record stays
-in ``runs/pvb_release.rst``.
+Changes since release 1.0
+-------------------------
 
-Towards release 1.1
--------------------
-
-Release 1.1 is not declared yet. Since release 1.0 the locked limits share the 3% static drop of
-each rail as 0.5% inside a partition and 2.5% at the top; the partition budgets were derived again
-from release 1.0's boundary table and the partition closed against them; the top's layout flow is
-held to its share of each boundary path by budget views; the boundary check judges every mode and
-corner; and the top's ECO stage moves late port registers up its tree. The first release run of
-1.1 (``runs/pvb_release_1.1.rst``) signed the partition off and met every budget in flat timing,
-and failed the top's sign-off on one port register's clock skew. The ECO stage now moves that
-register up the tree, which mends the skew but, as tried on the same layouts, leaves its clock slew
-over the limit at TT; that remains to be mended.
-The rest of these notes are release 1.0's.
+- RTL: the AHB-Lite register file no longer lets a reset create a transfer or a command. During
+  the reset only a transfer sampled at the last edge can hold ``ahb_hreadyout`` low, and a CMD
+  write's request rises two ``hclk`` edges after its data phase, so that a write whose data phase
+  ends at an edge that samples ``hresetn`` low starts nothing (design review R19 and R20;
+  interface document, The first access after a reset). The RTL is frozen at ``6dc4891``.
+- Testbench: ``test=reset_power`` and ``test=reset_data_phase`` cover both cases and fail on the
+  RTL before the mend.
+- Limits: the 3% static drop of each rail is shared as 0.5% inside a partition and 2.5% at the
+  top (specification, Power grid), with the grid as released.
+- Budgets: the partition budgets were derived again from release 1.0's boundary table, half of
+  each group's room to each side, and the partition was closed against them. The top's flow
+  times the partition against budget views, so that it is held to its own share, and ``make
+  boundary-table`` judges both shares at SS, TT and FF in both modes.
+- The top's ECO stage moves a port register that is over 28 ps late behind a buffer of its own
+  up the tree, with a wider driver on the net it joins; copies a clock-gate enable whose logic
+  stands far from the gate beside the gate; routes nets that keep router markers once more; and
+  its check also reads the register clock slew at TT.
+- Documents: the interface document gives the port arbitration, the rates and DEVOX latency as
+  built, the counters' lag, the reset edges and the outcomes that were left unstated.
 
 Contents
 --------
 
-- The RTL, frozen at ``f1de2ae``, with the testbench and the test plan.
+- The RTL, frozen at ``6dc4891``, with the testbench and the test plan.
 - The constraints of both levels by mode (``func``, ``shift``), the partition's with the budgets
-  derived from the placed top (partition budgets document).
+  of the partition budgets document.
 - The flows of both levels from RTL to GDS, the partition's ECO stage and the top's ECO rounds
   included, and the hand-off views built by ``make views`` for each level: the GDS (the top merged
   with the partitions), the LEF abstract, Liberty at SS, TT and FF, the final netlist with and
@@ -46,24 +50,28 @@ Contents
 Sign-off
 --------
 
-The figures come from the run recorded in ``runs/pvb_release.rst``: one ``make signoff`` from a
-checkout of ``9583713`` that began with ``build/`` empty and ran from start to end without a stop,
-and ``make release`` after it in the same checkout. Both levels came out byte for byte as the
-layouts on which the closure runs were read (``bank-budget-18``, ``top-route-20``).
+The figures come from the fifth release run recorded in ``runs/pvb_release_1.1.rst``: one ``make
+signoff`` from a checkout of ``b1462c3`` that began with ``build/`` empty and ran from start to end
+without a stop, and the two commands of ``make release`` in the same checkout, the partition's
+while the top was laid out and the top's while the own checks ran. Both levels came out byte for
+byte as the layouts of the scratch runs that were read before it.
 
 ============================  =====================================================================
 Level or check                Result
 ============================  =====================================================================
-``pvb_bank``                  SIGNOFF PASS (``bank-signoff-8``): setup +1.6 ps at SS, hold +7.0 ps at
-                              FF, skew 32.5 ps, IR drop 0.29%, 46.8 mW
-``pvb``                       SIGNOFF OPEN (``top-signoff-7``): 28 checks pass; open: ir (a
-                              ``tool:`` row); setup +14.0 ps at SS, hold +3.4 ps at FF, 397.8 mW
-own checks                    all pass: flat timing (setup +2.4 ps, hold +3.4 ps), clock
-                              record, boundary table, idle power 8.46%, summed IR 1.04% and
-                              1.33%, SLVT 15.1% and 15.0%, floorplan, scan shift, four-state run
-release bars                  ``pvb_bank``: SIGNOFF PASS with ``--release`` (``bank-release-3``),
-                              its figures as recorded; ``pvb``: SIGNOFF FAIL with ``--release``
-                              (``top-release-2``), on the IR row alone, its figures as recorded
+``pvb_bank``                  SIGNOFF PASS (``bank-signoff-11``): setup +10.7 ps at SS, hold +7.2 ps
+                              at FF, skew 17.4 ps, IR drop 0.33% and 0.27%, 46.9 mW
+``pvb``                       SIGNOFF PASS (``top-signoff-10``): setup +4.8 ps at SS, hold +2.0 ps
+                              at FF, port registers within 28.2 ps of the mean, IR drop 2.16% and
+                              2.28%, 398.2 mW
+own checks                    flat timing (setup +4.6 ps, hold +1.9 ps), clock record, boundary
+                              table (every group within its budgets), idle power 8.48%, IR summed
+                              2.50% and 2.55% (own analysis 1.21% and 1.26%), SLVT 17.4% and 17.3%,
+                              floorplan, the partition's scan shift and the four-state run pass;
+                              the top's scan shift failed to build and passed when run again
+release bars                  ``pvb_bank``: SIGNOFF PASS with ``--release`` (``bank-release-4``);
+                              ``pvb``: SIGNOFF PASS with ``--release`` (``top-release-3``); their
+                              figures as recorded
 views                         every view of both levels built; every Liberty view within its
                               tolerance of the level's own port timing at every corner
 ============================  =====================================================================
@@ -71,27 +79,19 @@ views                         every view of both levels built; every Liberty vie
 Open items
 ----------
 
-- The top's IR drop in the sign-off command's analysis: 2.16% on VDD and 2.28% on VSS against the
-  top's 2.0%. The analysis draws each partition's 67 mA at the middle of each of its 22 supply
-  pins, so the top's mesh must carry all of it to one row across each partition; the partition's
-  cells draw it along the pins. This stays in ``signoff/pending`` as a ``tool:`` row; the release
-  run tried it again and read the same figures. The project's own analysis, which cuts each pin
-  into 10 um pieces and so draws the current along it, stands in: 0.75% on VDD and 1.04% on VSS,
-  1.04% and 1.33% with the partition's drop. With the pins left whole it gives the command's
-  figures.
-- The top's release bars: ``signoff run --release`` at the top (``top-release-2``) ends SIGNOFF
-  FAIL, since the release bars allow nothing open and the IR row above is open.
-- The partition budgets were derived from the top of ``fbe0dae``. The top of this release, placed
-  and its tree built again over the new partition, needs more than the budgets on eleven port
-  groups, the most on ``req_outside`` (503.7 against 392 ps) and ``req_sel_z`` (273.2 against
-  170 ps). Every boundary group meets in flat timing (``flat-timing-6``), since the partition
-  keeps slack of its own on those pins, so a change to either level needs flat timing again. A
-  further round of derivation and closure would bring the budgets and the top together.
-- Power density: 397.8 mW over 0.273 mm2, 1.46 W/mm2, above the 1.2 W/mm2 up to which the
-  specification takes the split of the IR limit between the levels to hold.
-- The top's routing stage fails on any negative slack or router marker, whether or not
-  ``signoff/pending`` lists it.
+- The top's scan shift in the release run: the simulator's build of the top with the
+  partition's netlist as a hierarchical block failed at the link (three functions of the block
+  undefined), so ``make scan-final`` failed in ``make signoff``. The same build on the same
+  netlists passed in a scratch checkout and when the step ran again in the release checkout
+  (40 chains, 5,845 cycles of 10 ns, no chain failed). The cause is not established, and the
+  build can fail again.
 - Scan: only the shift has been simulated; capture and test patterns have not been run.
+- The tied-fabric reset runs (``test=reset_power``, ``test=reset_data_phase``) run in two states
+  only, and the sign-off command's bench, whose twelve runs are taken, does not run them (test
+  plan, Simulations).
+- A static drop grows with the current that the grid carries: with the grid as released, the
+  top's 2.28% would reach its 2.5% at about 436 mW for the unit.
+- The landing checks take 49 minutes, over their aim of 30.
 
 Limits of the figures
 ---------------------

@@ -141,3 +141,10 @@ top-route-24,pvb,ECO check (second release run of 1.1; stopped the run),-0.2,-0.
 top-slack-24,pvb,sign-off slack and electrical only (scratch; ECO repair at 2 ps),-2.6,-2.6,2.0,not run,not run,not kept,not read,not read,pvb_release_1.1.rst
 top-route-25,pvb,ECO check (scratch; enable copied beside its clock gate),7.9,0.0,1.9,not read,0,not kept,67971,17.3,pvb_release_1.1.rst
 top-signoff-9,pvb,sign-off (fourth release run of 1.1; netlist readers refused a name),4.8,0.0,2.0,not read,0,not kept,67971,not read,pvb_release_1.1.rst
+bank-signoff-11,pvb_bank,sign-off (release run of 1.1),10.7,0.0,7.2,not read,0,not kept,30002,17.4,pvb_release_1.1.rst
+top-signoff-10,pvb,sign-off (release run of 1.1),4.8,0.0,2.0,not read,0,not kept,67971,17.3,pvb_release_1.1.rst
+bank-release-4,pvb_bank,release bars (release run of 1.1),10.7,0.0,7.2,not read,0,not kept,30002,17.4,pvb_release_1.1.rst
+top-release-3,pvb,release bars (release run of 1.1),4.8,0.0,2.0,not read,0,not kept,67971,17.3,pvb_release_1.1.rst
+flat-timing-9,pvb,flat timing and boundary table (release run of 1.1),4.6,0.0,1.9,not run,not run,not kept,not kept,not kept,pvb_release_1.1.rst
+clock-report-7,pvb,clock report (release run of 1.1),not read,not read,not read,not run,not run,not kept,not kept,not kept,clock_report.rst
+idle-power-7,pvb,idle power (release run of 1.1),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_release_1.1.rst
