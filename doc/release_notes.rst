@@ -3,7 +3,7 @@ Polegate-PVB release 1.1
 
 Release 1.1 of Polegate-PVB is the point-voxel branch unit as a hardened top ``pvb`` over eight
 instances of the hardened partition ``pvb_bank``, in ASAP7 at 1.4 GHz. It is commit
-``@RELEASE@``, which the README names and which records the release run below, and ``make``
+``134a45c``, which the README names and which records the release run below, and ``make``
 builds it from a clean checkout with the installed tools. Every file that the flow reads is as
 at ``c6b38bd``, the checkout of the release run; the commits since changed documents and records
 only. Release 1.0 is commit ``ab2694c``, and its notes are in that commit.
