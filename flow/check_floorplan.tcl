@@ -308,7 +308,7 @@ proc scan_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
 
-# The next scan flop whose SI the net reaches, through repair buffers and inverter pairs, or the
+# The next scan flop whose SI the net reaches, through repair buffers and inverters (INV, CKINV), or the
 # port net that the chain ends on.
 proc next_on_chain {net} {
   set nets [list $net]
@@ -321,7 +321,7 @@ proc next_on_chain {net} {
         if {$pin eq "SI" && [scan_flop $inst]} {
           return [list $inst NULL]
         }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend further [$output getNet]
@@ -402,7 +402,7 @@ proc nets_ahead {net} {
       continue
     }
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master_name] || ([pipe_flop $inst] && [[$iterm getMTerm] getName] eq "D")} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master_name] || ([pipe_flop $inst] && [[$iterm getMTerm] getName] eq "D")} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found [$output getNet]

@@ -71,6 +71,12 @@ Other checks on the final layouts
   ``f1de2ae`` the run failed on ``ft_tlast`` and ``gout_tlast``.
 - ``make slvt-final``: partition 14.7%, top 18.9%.
 - ``make floorplan-final``: 31 items pass on both final layouts.
+- ``make ci-floorplan-top`` (the floorplan check on the top's placed layout): on release 1.1's
+  placed layout (``134a45c``) it failed twice, ``scan_in[19]`` and ``scan_in[29]`` not reaching
+  their partition pins, because the trace through the scan ports' repair cells took ``BUF``,
+  ``INV`` and ``HB`` cells but not the ``CKINVDCx20`` that placement repair had put on both
+  paths. With ``CKINV`` cells taken as inverters it passes on that layout, and it fails again,
+  on ``scan_in[19]``, with that inverter's master changed to ``AND2x2`` in a copy of the layout.
 - ``make scan-final``: the scan shift passes through all 44 chains of both final netlists
   (550 s).
 - ``make ir-levels``: seen to fail on the partition's analysis given as the top's (no partition
