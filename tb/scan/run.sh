@@ -71,10 +71,28 @@ echo "trace: $(seconds "$start") s"
 
 # build
 start=$(date +%s.%N)
-# shellcheck disable=SC2086
-verilator --binary --timing -j "${SCAN_JOBS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module $top \
-  $hierarchy -Mdir "$folder/obj" "$folder/cells.v" $models $netlists tb/scan/scan_flop.sv tb/scan/scan_shift_bench.sv \
-  "tb/scan/$top.sv" > "$folder/build.log" 2>&1 || { grep -E '%Error' "$folder/build.log" | head -20; fail "build failed, see $folder/build.log"; }
+jobs=${SCAN_JOBS:-4}
+sources="$folder/cells.v $models $netlists tb/scan/scan_flop.sv tb/scan/scan_shift_bench.sv tb/scan/$top.sv"
+if [ -z "$hierarchy" ]; then
+  # shellcheck disable=SC2086
+  verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module $top \
+    -Mdir "$folder/obj" $sources > "$folder/build.log" 2>&1 \
+    || { grep -E '%Error' "$folder/build.log" | head -20; fail "build failed, see $folder/build.log"; }
+else
+  # Verilator's makefile for a hierarchical build names the partition's wrapper and its makefile
+  # as two targets of one rule, so a parallel make can verilate the partition twice at once into
+  # the same folder and link objects of one run with headers of the other. The partition is
+  # therefore verilated by a make of its own, one job, and the rest is built in parallel.
+  # shellcheck disable=SC2086
+  { verilator --cc --exe --main --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module $top \
+      $hierarchy -Mdir "$folder/obj" $sources \
+    && make -C "$folder/obj" -f "V${top}_hier.mk" Vpvb_bank/Vpvb_bank.mk \
+    && make -C "$folder/obj" -j "$jobs" -f "V${top}_hier.mk" hier_build; } > "$folder/build.log" 2>&1 \
+    || { grep -E '%Error|Error [0-9]|undefined reference' "$folder/build.log" | head -20; fail "build failed, see $folder/build.log"; }
+  [ "$(grep -c -- "-f .*Vpvb_bank__hierMkArgs.f" "$folder/build.log")" -eq 1 ] \
+    || fail "the partition was not verilated exactly once, see $folder/build.log"
+fi
+[ -x "$folder/obj/V$top" ] || fail "no simulator $folder/obj/V$top, see $folder/build.log"
 echo "build: $(seconds "$start") s"
 
 # shift
