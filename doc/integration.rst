@@ -407,9 +407,8 @@ A partition chain reaches the south pins through one pipeline flop at each end, 
 ``4k + j`` holds chain j of ``u_bankk`` and two more flops. The lengths below were traced on the
 netlists of ``bank-signoff-11`` and ``top-signoff-10`` by the tracer that ``make scan-final``
 runs (tb/scan/chains.py). The top's chains are stitched by location, so their lengths and
-inversions change from layout to layout. In the release run the build of the top's shift
-simulation failed at the link; run again in the release checkout, ``make scan-final`` shifted
-through every chain of these netlists (5,845 cycles of 10 ns, no chain failed). Inverted means
+inversions change from layout to layout. ``make scan-final`` shifted through every chain of
+these netlists (5,845 cycles of 10 ns, no chain failed). Inverted means
 that ``scan_out`` returns the complement of what entered.
 
 .. list-table::
@@ -462,7 +461,9 @@ Release 1.1 is signed off at both levels (``bank-signoff-11``, ``top-signoff-10`
 its release bars. Each item below is open.
 
 - In the release run the build of the top's scan shift simulation failed at the link, and the
-  step passed when run again on the same netlists; the cause is not established.
+  step passed when run again on the same netlists. The build verilated the partition twice at
+  once. From ``766f0f7`` it verilates the partition once, which has run alone on these netlists
+  but not yet in a whole ``make signoff``.
 - Scan: only the shift has been simulated; capture and test patterns have not been run.
 - Figures that rest on the SRAMs' typical-only views are estimates: the SRAM paths, which take a
   10% derate as in sign-off, the unit's timing views, the power and the IR drop.

@@ -83,8 +83,12 @@ Open items
   partition's netlist as a hierarchical block failed at the link (three functions of the block
   undefined), so ``make scan-final`` failed in ``make signoff``. The same build on the same
   netlists passed in a scratch checkout and when the step ran again in the release checkout
-  (40 chains, 5,845 cycles of 10 ns, no chain failed). The cause is not established, and the
-  build can fail again.
+  (40 chains, 5,845 cycles of 10 ns, no chain failed). The simulator's makefile for the
+  hierarchical build names the partition's wrapper and its makefile as two targets of one rule,
+  so its parallel make verilated the partition twice at once into one folder. From
+  ``766f0f7``, after the release, ``tb/scan/run.sh`` verilates the partition once and fails
+  otherwise. That build passed alone on the release's netlists, and has not yet run in a whole
+  ``make signoff``.
 - Scan: only the shift has been simulated; capture and test patterns have not been run.
 - The tied-fabric reset runs (``test=reset_power``, ``test=reset_data_phase``) run in two states
   only, and the sign-off command's bench, whose twelve runs are taken, does not run them (test

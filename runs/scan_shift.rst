@@ -111,6 +111,28 @@ Each check was seen to fail once on a copy of a netlist with one connection chan
    * - scan flop model without its inversion
      - "SCAN FLOP FAIL", exit 1
 
+Build of the top
+----------------
+
+In the fifth release run of 1.1 the top's build failed at the link, with three functions of the
+partition's block undefined, and passed when the step ran again. Its build log showed the
+partition verilated twice, by two makes at once. The simulator's makefile for a hierarchical
+build names the partition's wrapper and its makefile as two targets of one rule, and a parallel
+make runs such a rule once for each target, so both runs wrote the same folder and objects of
+one could link with headers of the other. ``tb/scan/run.sh`` now verilates the partition in a make
+of its own, builds the rest in parallel, and fails unless the build log shows exactly one
+verilation of the partition (``766f0f7``).
+
+=================================  ===========================  ===========================
+build, release 1.1's netlists      verilations of the partition result
+=================================  ===========================  ===========================
+before, the release run's rerun    2                            passed (the first try failed)
+after, alone                       1                            224 s, 40 chains, 5,845 cycles
+=================================  ===========================  ===========================
+
+The guard counts 2 on the rerun's build log, so it would have failed that build. The mended
+build has not yet run inside a whole ``make signoff``.
+
 Not checked
 -----------
 
