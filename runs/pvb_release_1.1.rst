@@ -315,8 +315,9 @@ The top's scan build failed at the link::
 The step builds the partition's netlist as a hierarchical block of the top's simulation. The same
 build, on the same netlists in the scratch checkout, passed at 17:00 (5,845 cycles, no chain
 failed), and ``make scan-final`` run again in the release checkout after the release bars gave
-the same (``SCAN PASS: bank``, 1,945 cycles; ``SCAN PASS: top``, 5,845 cycles of 10 ns, 0 of 40 chains failed). The cause of the failed link is not established; the step ran beside the
-top's release run, and it can fail again.
+the same (``SCAN PASS: bank``, 1,945 cycles; ``SCAN PASS: top``, 5,845 cycles of 10 ns, 0 of 40 chains failed). The cause, found after the release: the simulator's makefile verilated the
+partition twice at once into one folder, and the rerun's build log also shows two verilations of
+it. From ``766f0f7`` the step verilates it once (scan shift record, Build of the top).
 
 What this decided: release 1.1 is declared on this run, with the scan build's failure listed in
 the release notes. The views were built after the run (below).
