@@ -95,7 +95,6 @@ Open items
   plan, Simulations).
 - A static drop grows with the current that the grid carries: with the grid as released, the
   top's 2.28% would reach its 2.5% at about 436 mW for the unit.
-- The landing checks take 49 minutes, over their aim of 30.
 
 Limits of the figures
 ---------------------

@@ -139,3 +139,44 @@ release 1.0's table added, and the partition's flow now running its sign-off tim
 budget views), ran ``.ci/run`` on the CI machine and passed in 2,942 s, 49 minutes 2 seconds.
 Only that total was kept. It is over the aim of 30 minutes and within the bound of 60. The
 steps were not timed one by one, so which of them grew has not been measured.
+
+Landing check at 8a7bad4
+------------------------
+
+The landing check of ``8a7bad4`` ran its sixteen steps on the CI machine in 1,171 s and failed one
+of them, the floorplan check of the top's placed layout (3 s, mended in ``59f5b73``). Every other
+step passed, so that total is close to a whole run's.
+
+Clean clone of 6a5e072
+----------------------
+
+``bash .ci/run`` in a clean clone of ``6a5e072`` with an empty ``build/`` and an empty HOME:
+``16 passed, 0 failed in 1066 s``, 1,069 s with apt, 17 minutes 49 seconds. A clean ``make
+signoff`` at ``SIGNOFF_RUN_JOBS=8`` ran beside it from its second minute, laying out the partition
+and then the top at 8 threads.
+
+=============================  ========  =======  ========  ===========  =======
+Step                           Lane      Start s  Seconds   CPU seconds  Peak GB
+=============================  ========  =======  ========  ===========  =======
+boundary-table-release-check   function  0        1         0            0.0
+ci-flow-bank                   layout    0        219       713          1.5
+ci-bench                       function  1        55        55           0.3
+bench-lanes8                   function  56       49        49           0.3
+ci-function-top                function  105      529       1574         1.9
+ci-flow-top                    layout    219      419       1205         3.0
+ci-function-bank               function  634      182       413          0.9
+ci-scan-top                    layout    638      182       303          1.9
+ci-early-top                   function  816      209       347          0.9
+equiv-bank                     layout    820      13        25           0.3
+ci-equiv-top                   layout    833      17        26           0.5
+ci-floorplan-top               layout    850      4         3            0.3
+ci-slvt                        layout    854      1         1            0.2
+ci-early-bank                  layout    855      49        123          0.6
+ci-floorplan-bank              layout    904      3         2            0.2
+ci-scan-bank                   function  1025     41        49           0.8
+=============================  ========  =======  ========  ===========  =======
+
+The layout lane ended at 907 s and the function lane at 1066 s. The top's scan step, which now
+verilates the partition once before its parallel build, took 182 s against 531 s at ``4f72ee3``.
+Both recent runs are within the aim of 30 minutes. Why the landing check of ``08aae21`` took
+2,942 s was not found, since its steps were not timed.
