@@ -460,10 +460,6 @@ Known misses
 Release 1.1 is signed off at both levels (``bank-signoff-11``, ``top-signoff-10``) and passed
 its release bars. Each item below is open.
 
-- In the release run the build of the top's scan shift simulation failed at the link, and the
-  step passed when run again on the same netlists. The build verilated the partition twice at
-  once. From ``766f0f7`` it verilates the partition once, which has run alone on these netlists
-  but not yet in a whole ``make signoff``.
 - Scan: only the shift has been simulated; capture and test patterns have not been run.
 - Figures that rest on the SRAMs' typical-only views are estimates: the SRAM paths, which take a
   10% derate as in sign-off, the unit's timing views, the power and the IR drop.

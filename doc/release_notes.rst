@@ -69,6 +69,8 @@ own checks                    flat timing (setup +4.6 ps, hold +1.9 ps), clock r
                               2.50% and 2.55% (own analysis 1.21% and 1.26%), SLVT 17.4% and 17.3%,
                               floorplan, the partition's scan shift and the four-state run pass;
                               the top's scan shift failed to build and passed when run again
+                              (the cause, a race in the simulator's makefile, mended in
+                              ``766f0f7``; the ``make signoff`` of ``e1b403a`` passed every step)
 release bars                  ``pvb_bank``: SIGNOFF PASS with ``--release`` (``bank-release-4``);
                               ``pvb``: SIGNOFF PASS with ``--release`` (``top-release-3``); their
                               figures as recorded
@@ -79,16 +81,6 @@ views                         every view of both levels built; every Liberty vie
 Open items
 ----------
 
-- The top's scan shift in the release run: the simulator's build of the top with the
-  partition's netlist as a hierarchical block failed at the link (three functions of the block
-  undefined), so ``make scan-final`` failed in ``make signoff``. The same build on the same
-  netlists passed in a scratch checkout and when the step ran again in the release checkout
-  (40 chains, 5,845 cycles of 10 ns, no chain failed). The simulator's makefile for the
-  hierarchical build names the partition's wrapper and its makefile as two targets of one rule,
-  so its parallel make verilated the partition twice at once into one folder. From
-  ``766f0f7``, after the release, ``tb/scan/run.sh`` verilates the partition once and fails
-  otherwise. That build passed alone on the release's netlists, and has not yet run in a whole
-  ``make signoff``.
 - Scan: only the shift has been simulated; capture and test patterns have not been run.
 - The tied-fabric reset runs (``test=reset_power``, ``test=reset_data_phase``) run in two states
   only, and the sign-off command's bench, whose twelve runs are taken, does not run them (test

@@ -332,3 +332,37 @@ corner::
 
 ``python3 flow/views/latency.py build/views/pvb`` gave the clock latency table of the integration
 notes (``clk`` 383.8 to 440.6 ps at SS, ``hclk`` 246.9 to 261.2 ps).
+
+Sixth run, at e1b403a: make signoff after the release
+-----------------------------------------------------
+
+A clone of the repository at ``e1b403a`` (release 1.1's flow, with the floorplan check's trace
+through ``CKINV`` cells and the scan step that verilates the partition once) with an empty
+``build/`` ran ``make signoff SIGNOFF_RUN_JOBS=8`` from 17:54 to 19:30 UTC (1 hour 35 minutes 48
+seconds, at most 16,196,160 kB in one process). A clean ``bash .ci/run`` ran beside it for its
+first 18 minutes. ``make signoff`` printed::
+
+    pass signoff-bank (772 s)
+    pass signoff-top (3471 s)
+    pass flat-timing (164 s)
+    pass clock-record (9 s)
+    pass boundary-table (69 s)
+    pass idle-power (599 s)
+    pass ir-levels (329 s)
+    pass slvt-final (3 s)
+    pass floorplan-final (48 s)
+    pass scan-final (269 s)
+    pass gate-four-state (14 s)
+    11 passed, 0 failed
+
+Both levels came out byte for byte as release 1.1's (the partition's ``final.def`` f491a2e6...,
+the top's ``final.def`` 4dd75bb9... and ``final.v`` 51fecb02...), and the run left every committed
+file as it was. ``bank-signoff-12`` and ``top-signoff-11`` read as ``bank-signoff-11`` and
+``top-signoff-10``::
+
+    SIGNOFF PASS pvb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pvb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks gave the figures of the fifth run (idle power 8.48%, drop summed 2.50% and 2.55%,
+SLVT 17.4% and 17.3%). ``make scan-final`` shifted the partition's 4 chains and the top's 40
+(5,845 cycles of 10 ns, no chain failed). The release bars were not run again.

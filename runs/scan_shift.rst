@@ -131,7 +131,7 @@ after, alone                       1                            224 s, 40 chains
 =================================  ===========================  ===========================
 
 The guard counts 2 on the rerun's build log, so it would have failed that build. The mended
-build has not yet run inside a whole ``make signoff``.
+step passed in the ``make signoff`` of ``e1b403a`` (release 1.1 record, sixth run).
 
 Not checked
 -----------

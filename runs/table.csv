@@ -148,3 +148,5 @@ top-release-3,pvb,release bars (release run of 1.1),4.8,0.0,2.0,not read,0,not k
 flat-timing-9,pvb,flat timing and boundary table (release run of 1.1),4.6,0.0,1.9,not run,not run,not kept,not kept,not kept,pvb_release_1.1.rst
 clock-report-7,pvb,clock report (release run of 1.1),not read,not read,not read,not run,not run,not kept,not kept,not kept,clock_report.rst
 idle-power-7,pvb,idle power (release run of 1.1),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_release_1.1.rst
+bank-signoff-12,pvb_bank,sign-off (make signoff at e1b403a; same partition as bank-signoff-11),10.7,0.0,7.2,not read,0,not kept,30002,17.4,pvb_release_1.1.rst
+top-signoff-11,pvb,sign-off (make signoff at e1b403a; same top as top-signoff-10),4.8,0.0,2.0,not read,0,not kept,67971,17.3,pvb_release_1.1.rst
