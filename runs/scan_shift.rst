@@ -123,12 +123,12 @@ one could link with headers of the other. ``tb/scan/run.sh`` now verilates the p
 of its own, builds the rest in parallel, and fails unless the build log shows exactly one
 verilation of the partition (``766f0f7``).
 
-=================================  ===========================  ===========================
-build, release 1.1's netlists      verilations of the partition result
-=================================  ===========================  ===========================
-before, the release run's rerun    2                            passed (the first try failed)
-after, alone                       1                            224 s, 40 chains, 5,845 cycles
-=================================  ===========================  ===========================
+=================================  ============================  ================================
+build, release 1.1's netlists      verilations of the partition  result
+=================================  ============================  ================================
+before, the release run's rerun    2                             passed (the first try failed)
+after, alone                       1                             224 s, 40 chains, 5,845 cycles
+=================================  ============================  ================================
 
 The guard counts 2 on the rerun's build log, so it would have failed that build. The mended
 step passed in the ``make signoff`` of ``e1b403a`` (release 1.1 record, sixth run).
