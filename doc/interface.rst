@@ -627,8 +627,8 @@ Requests that meet
      - Each port holds up to four points ahead of the banks, and its ``tready`` falls only
        when it takes a point while its oldest point waits. At the bank one point goes ahead
        and the other waits. The ports take turns, except that a point for the voxel that
-       the bank took in the cycle before goes ahead of a point for another voxel. Both are
-       accumulated.
+       the bank took in the cycle before goes ahead of a point for another voxel. The turn
+       passes only in a cycle in which both points could go. Both are accumulated.
    * - Points for the same voxel from both ports
      - The same as two points for one bank. Both are accumulated, one after the other.
    * - A voxel pushed past 255 points from one port
