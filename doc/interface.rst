@@ -603,12 +603,13 @@ Command and snapshot handshakes
 -------------------------------
 
 An accepted CMD write loads the command payload (phase code, port mask and a copy of DIM,
-ORIGIN and SCALE) and raises a request level to the core, and STATUS.busy rises. The core
-starts the phase when it sees the request while idle and ready, and raises an acknowledge
-level, which it keeps until the phase has ended and the request has fallen. The ``hclk``
-side drops the request when it sees the acknowledge. busy is the request OR the
-synchronized acknowledge, and done is set when busy falls. A command therefore starts
-exactly once, and no phase starts without an accepted CMD write.
+ORIGIN and SCALE) at the edge that ends its data phase, so a configuration write in the next
+transfer is left to the next command. It then raises a request level to the core, and
+STATUS.busy rises. The core starts the phase when it sees the request while idle and ready,
+and raises an acknowledge level, which it keeps until the phase has ended and the request
+has fallen. The ``hclk`` side drops the request when it sees the acknowledge. busy is the
+request OR the synchronized acknowledge, and done is set when busy falls. A command
+therefore starts exactly once, and no phase starts without an accepted CMD write.
 
 A SNAP write works the same way with its own request and acknowledge. The core copies the
 six counters when it sees the request rise, and the ``hclk`` side copies them into CNT_*

@@ -54,6 +54,7 @@ module pvb
 
   logic                          hrst_n;
   logic                          core_rst_n;
+  logic                          cmd_accept;
   logic                          cmd_issue;
   logic [2:0]                    issue_phase;
   logic [1:0]                    issue_ports;
@@ -217,6 +218,7 @@ module pvb
     .ahb_hrdata       (ahb_hrdata),
     .ahb_hresp        (ahb_hresp),
     .irq              (irq),
+    .cmd_accept       (cmd_accept),
     .cmd_issue        (cmd_issue),
     .issue_phase      (issue_phase),
     .issue_ports      (issue_ports),
@@ -251,6 +253,7 @@ module pvb
     .rst_n            (rst_n),
     .hresetn          (hresetn),
     .hrst_n           (hrst_n),
+    .cmd_accept       (cmd_accept),
     .cmd_issue        (cmd_issue),
     .issue_phase      (issue_phase),
     .issue_ports      (issue_ports),

@@ -20,6 +20,7 @@ module pvb_ahb_regs
   output logic        ahb_hresp,
   output logic        irq,
 
+  output logic        cmd_accept,
   output logic        cmd_issue,
   output logic [2:0]  issue_phase,
   output logic [1:0]  issue_ports,
@@ -186,11 +187,15 @@ module pvb_ahb_regs
   assign ahb_hresp = refuse || error_second;
 
   // command and snapshot issue
-  // A command waits one more edge before its request. A write completed at the first or second edge
-  // that samples hresetn low takes hwdata from a master in reset, and its request would then meet
-  // the synchronized reset and be dropped before it rises.
+  // The payload is loaded at the edge that accepts the command, from hwdata and from DIM, ORIGIN and
+  // SCALE as they stand before that edge, so a write completed at the next edge is left to the next
+  // command. The request waits one more edge: a write completed at the first or second edge that
+  // samples hresetn low takes hwdata from a master in reset, and its request would then meet the
+  // synchronized reset and be dropped before it rises.
   logic [2:0] command_phase;
   logic [1:0] command_ports;
+
+  assign cmd_accept = write_now && select_cmd;
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
@@ -200,10 +205,10 @@ module pvb_ahb_regs
       command_phase <= '0;
       command_ports <= '0;
     end else begin
-      command_accepted <= write_now && select_cmd;
+      command_accepted <= cmd_accept;
       cmd_issue <= command_accepted;
       snap_issue <= write_now && select_snap;
-      if (write_now && select_cmd) begin
+      if (cmd_accept) begin
         command_phase <= write_phase;
         command_ports <= write_ports;
       end
@@ -256,8 +261,8 @@ module pvb_ahb_regs
     end
   end
 
-  assign issue_phase = command_phase;
-  assign issue_ports = command_ports;
+  assign issue_phase = write_phase;
+  assign issue_ports = write_ports;
   assign issue_lx = dim_lx;
   assign issue_ly = dim_ly;
   assign issue_lz = dim_lz;

@@ -5,6 +5,7 @@ module pvb_cdc (
   input  logic        hresetn,
 
   output logic        hrst_n,
+  input  logic        cmd_accept,
   input  logic        cmd_issue,
   input  logic [2:0]  issue_phase,
   input  logic [1:0]  issue_ports,
@@ -120,6 +121,8 @@ module pvb_cdc (
   end
 
   // command payload, hclk side
+  // Loaded at the edge that accepts the command, two edges before its request rises, and held
+  // until the next accepted command, which busy keeps back until the acknowledge has fallen.
   // No reset: the core may still be sampling it for a request that the hclk reset dropped.
   logic [2:0]  payload_phase;
   logic [1:0]  payload_ports;
@@ -134,7 +137,7 @@ module pvb_cdc (
   logic [15:0] payload_scale_z;
 
   always_ff @(posedge hclk) begin
-    if (hrst_n && cmd_issue) begin
+    if (hrst_n && cmd_accept) begin
       payload_phase <= issue_phase;
       payload_ports <= issue_ports;
       payload_lx <= issue_lx;
