@@ -1,15 +1,14 @@
 Design review
 =============
 
-Before design work the plan was checked against concrete cases by readers who had no part
-in it, working from the requirements and the plan alone. They followed ordinary operation,
-limits and mode changes, and budgets step by step, and reported only faults that they
-could show with a failing case. R1 to R11 came from the first review and R12 to R16 from a
-second one. R17 and R18 were found on the layouts of release 1.0, and R19 and R20 in the
-RTL's reset behaviour at the AHB-Lite port after it. Every fix below is part of the
-specification and the interface document. A
-test named "bench run" is a run of the top-level testbench, and "open" means that nothing
-covers the case yet.
+Before design work the plan was checked against concrete cases by readers who had no part in
+it, working from the requirements and the plan alone. They followed ordinary operation,
+limits and mode changes, and budgets step by step, and reported only faults that they could
+show with a failing case. R1 to R11 came from the first review and R12 to R16 from a second
+one. R17 and R18 were found on the layouts of release 1.0, and R19 and R20 in the RTL's
+reset behaviour at the AHB-Lite port after it, and R21 in the fix of R20. Every fix below is
+part of the specification and the interface document. A test named "bench run" is a run of
+the top-level testbench, and "open" means that nothing covers the case yet.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +225,14 @@ covers the case yet.
      - bench run ``test=reset_data_phase`` (``hresetn`` falling before, in and after the data
        phase, with another valid phase code on ``ahb_hwdata``); fails on the RTL before the
        fix
+   * - R21
+     - high
+     - With the request two edges after the data phase, the payload took its copy of DIM,
+       ORIGIN and SCALE one edge late, so a configuration write in the transfer right behind
+       a CMD write entered that command. A SCATTER summed its points into the voxels of the
+       new DIM, and a GRID_OUT under a DIM that any CMD would be refused for never ended.
+     - The payload is loaded at the edge that accepts the CMD write, and the request still
+       rises two edges later (interface document, Command and snapshot handshakes).
+     - bench run ``test=config_behind_cmd`` (DIM, ORIGIN and SCALE written in the transfers
+       right behind a CMD write of SCATTER, and an invalid DIM right behind one of
+       GRID_OUT); fails on the RTL before the fix

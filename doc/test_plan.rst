@@ -104,6 +104,19 @@ its plus arguments.
        ``ahb_hwdata`` (GRID_IN, CLEAR, SCATTER): a write whose data phase ends at an edge that
        samples ``hresetn`` low starts no phase, one whose data phase ended before runs once, busy
        falls and the next command is accepted and runs
+   * - ``test=config_behind_cmd +seed=6``
+     - DIM, ORIGIN and SCALE written in the transfers right behind an accepted CMD write, with no
+       idle cycle or wait state between them, are left to the next command. A SCATTER of 100
+       points on ``pt0`` under DIM 0x241 keeps the old copy through DIM 0x325 and new origins
+       and scales, as its counters and the grid read back under the old values show. Then each
+       of DIM and ORIGIN_X to SCALE_Z in turn is written with two new values in the two
+       transfers right behind the CMD, before the other six: two such SCATTERs of 100 points
+       under DIM 0x222, with no command between them, keep the old copy, as their counters and
+       the grid read back show, and a copy taken after the core sampled the first one's payload
+       would show in the second. The bench first checks in its model that each new value, in
+       either SCATTER, moves points into other voxels or outside the grid. A GRID_OUT under DIM
+       0x222 with the invalid DIM 0x707 behind it sends 64 beats with ``gout_tlast`` on the
+       last, then busy falls and done is set, and the next command runs under a valid DIM again
 
 Simulations
 -----------
@@ -146,7 +159,8 @@ file's address-phase capture then stays unknown through the reset, since its loa
 the unknown ``ahb_hready`` itself, so ``ahb_hreadyout`` never becomes known. A real flop holds 0
 or 1, and the two-state runs start such states at random. The sign-off command's bench takes
 neither run, because its list of twelve runs is full and ``test=reset_power`` forces flops
-inside the design.
+inside the design. For the same reason it does not take ``test=config_behind_cmd``, which runs
+in ``tb/run.sh`` and so in every landing check.
 
 Mutants
 -------

@@ -364,6 +364,7 @@ module pvb_tb;
       "reset_both": runner.test_reset_both();
       "reset_power": runner.test_reset_power();
       "reset_data_phase": runner.test_reset_data_phase();
+      "config_behind_cmd": runner.test_config_behind_cmd();
       default: fail($sformatf("unknown test '%s'", name));
     endcase
     repeat (20) @(posedge clk);

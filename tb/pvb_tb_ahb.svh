@@ -17,6 +17,10 @@
   int ahb_noise_percent = 0;
   int ahb_wait_max = 3;
 
+  // hclk count at the edge that ends each transfer, kept while ahb_timing is set
+  bit ahb_timing = 1'b0;
+  longint ahb_end_hcycle[int];
+
   // bus state, changed only at hclk edges
   logic ap_valid = 1'b0;
   logic ap_ours = 1'b0;
@@ -105,6 +109,7 @@
             ahb_rdata_of[dp_id] = ahb_hrdata;
             ahb_error_of[dp_id] = ahb_hresp;
             ahb_done[dp_id] = 1'b1;
+            if (ahb_timing) ahb_end_hcycle[dp_id] = longint'(hcycle);
           end else if (ahb_hresp) begin
             fail("ERROR response to an IDLE transfer");
           end

@@ -103,28 +103,30 @@
     irq_enabled = enable;
   endtask
 
-  // a command write; on OKAY the windows of the streams that its phase uses open
+  // an accepted command takes the configuration and opens the windows of the streams that its phase uses
+  task automatic command_taken(input logic [2:0] phase, input int mask);
+    active_config = register_config;
+    case (phase)
+      PHASE_SCATTER: begin
+        if (mask & 1) allow_pt0 <= 1'b1;
+        if (mask & 2) allow_pt1 <= 1'b1;
+      end
+      PHASE_GRID_OUT: allow_gout <= 1'b1;
+      PHASE_GRID_IN: begin
+        allow_gin <= 1'b1;
+        gin_window_left = voxel_total(active_config);
+      end
+      PHASE_DEVOX: begin
+        allow_pt0 <= 1'b1;
+        allow_ft <= 1'b1;
+      end
+      default: ;
+    endcase
+  endtask
+
   task automatic command_response(input logic [2:0] phase, input int mask, output bit error);
     reg_write_response(ADDR_CMD, 32'(phase) | 32'(mask << 4), error);
-    if (!error) begin
-      active_config = register_config;
-      case (phase)
-        PHASE_SCATTER: begin
-          if (mask & 1) allow_pt0 <= 1'b1;
-          if (mask & 2) allow_pt1 <= 1'b1;
-        end
-        PHASE_GRID_OUT: allow_gout <= 1'b1;
-        PHASE_GRID_IN: begin
-          allow_gin <= 1'b1;
-          gin_window_left = voxel_total(active_config);
-        end
-        PHASE_DEVOX: begin
-          allow_pt0 <= 1'b1;
-          allow_ft <= 1'b1;
-        end
-        default: ;
-      endcase
-    end
+    if (!error) command_taken(phase, mask);
   endtask
 
   task automatic command(input logic [2:0] phase, input int mask);
@@ -241,7 +243,7 @@
 
   // points of each enabled port with tlast on its last point; the model takes port 0 first.
   // preloaded: ports whose points already stand on the stream
-  task automatic scatter_start(input int mask, input int gap0, input int gap1, input int preloaded);
+  task automatic scatter_prepare(input int mask, input int gap0, input int gap1, input int preloaded);
     int hits[int];
     bit mixed[int];
     int ports[int];
@@ -293,6 +295,10 @@
     foreach (hits[key]) begin
       if (ports[key] == 3 && hits[key] >= 1000000 && mixed[key]) model.known[key / BANK_VOXELS][key % BANK_VOXELS] = 1'b0;
     end
+  endtask
+
+  task automatic scatter_start(input int mask, input int gap0, input int gap1, input int preloaded);
+    scatter_prepare(mask, gap0, gap1, preloaded);
     command(PHASE_SCATTER, mask);
   endtask
 
