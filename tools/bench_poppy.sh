@@ -27,7 +27,7 @@ mkdir -p "$folder"
 if [ $# -eq 0 ]; then
   set -- "+test=workload" "+test=cases" "+test=random +seed=1" "+test=random +seed=2" "+test=voxel" \
     "+test=ports" "+test=devox" "+test=uniform" "+test=ahb" "+test=reset_traffic" "+test=reset_handshake" \
-    "+test=reset_both +seed=3"
+    "+test=reset_both +seed=3" "+test=config_behind_cmd +seed=6"
 fi
 
 failed=0
