@@ -233,6 +233,30 @@ puts "eco: $copies clock gate enables copied beside their gates"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]
+
+# Port paths are held 5 ps past their own constraints. Port delays count from the register nearest
+# the mean clock arrival of each timing session, and sign-off's stood 2.4 ps earlier at FF than this
+# session's on the layout of top-signoff-12 (3.3 ps later at SS on release 1.1's). Flat timing takes
+# sign-off's reference and, as this session does, times gate inputs that carry one signal as
+# switching together, and it read gin_tvalid to u_grid_in.taken_all at -0.8 ps where this session
+# read +1.6 ps. The min delays are moved for this repair alone; later stages read the constraints
+# again.
+set port_hold_margin 5
+set references [dict create clk $core hclk $fabric]
+foreach port [all_inputs -no_clocks] {
+  set path [find_timing_paths -from $port -path_delay min -group_path_count 1]
+  if {$path ne ""} {
+    set clock [get_property [get_property $path startpoint_clock] full_name]
+    set_input_delay {*}[dict get $references $clock] -min -add_delay -$port_hold_margin $port
+  }
+}
+foreach port [all_outputs] {
+  set path [find_timing_paths -to $port -path_delay min -group_path_count 1]
+  if {$path ne ""} {
+    set clock [get_property [get_property $path endpoint_clock] full_name]
+    set_output_delay {*}[dict get $references $clock] -min -add_delay -$port_hold_margin $port
+  }
+}
 repair_timing -hold -hold_margin -0.01 -setup_margin 0
 
 # Setup is repaired to 2 ps, and the repair may spend area as in the partition's flow. On release
