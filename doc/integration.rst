@@ -10,10 +10,11 @@ Polegate-PVB interface document, and the budgets between the unit's two levels i
 Polegate-PVB partition budgets document. The views of the hardened unit and the command that
 builds them are given under Views.
 
-Figures below name the run that made them. They come from the release run of release 1.1, one
-``make signoff`` from a clean checkout of ``b1462c3`` (the partition of ``bank-signoff-11``, the
-top of ``top-signoff-10``, flat timing ``flat-timing-9``), and the views that ``make views`` built
-from its layouts, unless another run is named.
+Figures below name the run that made them. They come from the release run of release 1.2, a
+checkout that began with ``build/`` empty at ``cc2fa2a`` and ran ``make signoff`` again at
+``5bc6f20`` (the partition of ``bank-signoff-13``, the top of ``top-signoff-13``, flat timing
+``flat-timing-11``), and the views that ``make views`` built from its layouts, unless another
+run is named.
 
 Pins
 ----
@@ -154,7 +155,7 @@ that exchange data with the unit that much later than the unit's ``clk`` or ``hc
 corner at which the cluster closes its timing. The timing views (Views) carry this latency as
 the least and greatest clock tree path from each clock pin, in tables over the input transition.
 The table below gives them for a rising edge of 20 ps at the pin, from the views of the release
-run, and the mean arrival at the unit's flops that the budgets count from, as ``top-signoff-10``
+run, and the mean arrival at the unit's flops that the budgets count from, as ``top-signoff-13``
 measured it. The views count from the pin itself, since they are written without the input
 drivers, while the mean arrival counts from the input of the BUFx4 that the constraints drive the
 pin with, so it holds that buffer's delay as well.
@@ -170,38 +171,38 @@ pin with, so it holds that buffer's delay as well.
      - Mean arrival, the budgets' reference (ps)
    * - ``clk``
      - SS
-     - 383.8
-     - 440.6
-     - 424.5
+     - 453.3
+     - 527.5
+     - 511.7
    * - ``clk``
      - TT
-     - 310.8
-     - 357.6
-     - 340.1
+     - 366.6
+     - 422.3
+     - 408.0
    * - ``clk``
      - FF
-     - 268.5
-     - 315.7
-     - 295.9
+     - 320.2
+     - 373.6
+     - 352.3
    * - ``hclk``
      - SS
-     - 246.9
-     - 261.2
-     - 261.1
+     - 223.1
+     - 237.6
+     - 253.1
    * - ``hclk``
      - TT
-     - 203.7
-     - 211.3
-     - 209.3
+     - 184.3
+     - 192.6
+     - 199.8
    * - ``hclk``
      - FF
-     - 177.2
-     - 185.0
-     - 182.1
+     - 161.0
+     - 169.6
+     - 171.7
 
-The partitions' flops are reached at 407.5 to 435.0 ps at SS without derate and their SRAM clock
-pins at 413.3 to 430.1 ps, within the spread of the top's flops (396.1 to 441.2 ps), and the
-latest derated arrival is 471.9 ps, against the unit's limit of 650 ps (``clock-report-7``).
+The partitions' flops are reached at 474.1 to 517.6 ps at SS without derate and their SRAM clock
+pins at 479.9 to 512.6 ps, about the spread of the top's flops (478.7 to 530.6 ps), and the
+latest derated arrival is 567.4 ps, against the unit's limit of 650 ps (``clock-report-9``).
 ``clk`` and ``hclk`` need no balance between them.
 
 Port timing
@@ -297,8 +298,8 @@ each point on the M9 strap of its rail.
      - 5.7 mA
 
 The two rails' points are 25 um apart on each axis. signoff/pvb_bumps.toml lists every point,
-and flow/top/bumps.py writes it from the top's DEF. The unit draws 398.2 mW at TT
-(``top-signoff-10``), 374.9 mW of it in the eight partitions (``bank-signoff-11``), whose SRAM
+and flow/top/bumps.py writes it from the top's DEF. The unit draws 398.0 mW at TT
+(``top-signoff-13``), 374.9 mW of it in the eight partitions (``bank-signoff-13``), whose SRAM
 power is the specification's estimate, so about 569 mA at 0.7 V. Each partition takes its supply
 on 22 VDD and 22 VSS straps of 0.312 um on M5, which the top's M6 straps cross.
 
@@ -307,7 +308,7 @@ drops add: 0.5% inside each partition and 2.5% in the top, from the feed points 
 partitions' pins and the top's cells (specification, Power grid; release 1.0 had 1.0% and 2.0%).
 The unit's 3% therefore counts from the feed points. The cluster grid must connect every feed
 point and hold each at the nominal supply, and its own drop up to the bumps is not part of the
-unit's 3%. The figures below are those of the release run of 1.1, on the grid as released.
+unit's 3%. The figures below are those of the release run of 1.2, on the grid as released.
 
 .. list-table::
    :header-rows: 1
@@ -322,16 +323,16 @@ unit's 3%. The figures below are those of the release run of 1.1, on the grid as
      - 0.5%
      - 0.33%
      - 0.27%
-     - ``bank-signoff-11``, an estimate on the SRAM power estimates
+     - ``bank-signoff-13``, an estimate on the SRAM power estimates
    * - top, the sign-off command's analysis
      - 2.5%
      - 2.16%
      - 2.28%
-     - ``top-signoff-10``
+     - ``top-signoff-13``
    * - top, own analysis
      - for information
-     - 0.88%
-     - 0.99%
+     - 0.86%
+     - 0.91%
      - ``make ir-levels`` of the same run
    * - sum, with the command's figure
      - 3%
@@ -340,8 +341,8 @@ unit's 3%. The figures below are those of the release run of 1.1, on the grid as
      - ``make ir-levels`` of the same run
    * - sum, with the own analysis
      - 3%
-     - 1.21%
-     - 1.26%
+     - 1.20%
+     - 1.18%
      - ``make ir-levels`` of the same run
 
 The command's analysis draws each partition's current at the middle of each of its supply pins,
@@ -349,8 +350,8 @@ so that the top's mesh carries the whole of it to one row across the partition. 
 cells draw it along the pins, and the own analysis (``make ir-spread``, summed by ``make
 ir-levels``) cuts each pin into 10 um pieces to do the same, which reads less. Both sums are
 judged. A static drop grows with the current that the grid carries: with the grid as released,
-the top's 2.28% would reach its 2.5% at about 436 mW for the unit, which draws 398.2 mW
-(``top-signoff-10``).
+the top's 2.28% would reach its 2.5% at about 436 mW for the unit, which draws 398.0 mW
+(``top-signoff-13``).
 
 Software sequence for a pass
 ----------------------------
@@ -390,8 +391,8 @@ Idle behaviour
 Between phases every bank clock is stopped at its root gate, every stream ``tready`` and
 ``tvalid`` is low, and only the AHB-Lite block, the handshakes and the phase sequencer are
 clocked. The voxel memories keep their contents while idle and through both resets. Idle
-standard-cell power is at most 15% of full-load power, and measured 8.48% (7.705 mW against
-90.892 mW at TT) on the final layouts of the release run (``idle-power-7``). Either clock
+standard-cell power is at most 15% of full-load power, and measured 8.74% (7.912 mW against
+90.566 mW at TT) on the final layouts of the release run (``idle-power-9``). Either clock
 may be stopped while the unit is idle with no command or snapshot pending.
 
 Scan
@@ -405,7 +406,7 @@ timed at either level.
 
 A partition chain reaches the south pins through one pipeline flop at each end, so chain
 ``4k + j`` holds chain j of ``u_bankk`` and two more flops. The lengths below were traced on the
-netlists of ``bank-signoff-11`` and ``top-signoff-10`` by the tracer that ``make scan-final``
+netlists of ``bank-signoff-13`` and ``top-signoff-13`` by the tracer that ``make scan-final``
 runs (tb/scan/chains.py). The top's chains are stitched by location, so their lengths and
 inversions change from layout to layout. ``make scan-final`` shifted through every chain of
 these netlists (5,845 cycles of 10 ns, no chain failed). Inverted means
@@ -457,14 +458,14 @@ test patterns have not been run.
 Known misses
 ------------
 
-Release 1.1 is signed off at both levels (``bank-signoff-11``, ``top-signoff-10``) and passed
+Release 1.2 is signed off at both levels (``bank-signoff-13``, ``top-signoff-13``) and passed
 its release bars. Each item below is open.
 
 - Scan: only the shift has been simulated; capture and test patterns have not been run.
 - Figures that rest on the SRAMs' typical-only views are estimates: the SRAM paths, which take a
   10% derate as in sign-off, the unit's timing views, the power and the IR drop.
 - The testbench leaves one mutant alive, the count-2 average bit of the devoxelizer, with 96.7%
-  of the mutants killed (``top-signoff-10``).
+  of the mutants killed (``top-signoff-13``).
 
 Views
 -----

@@ -62,10 +62,19 @@ pvb_bank    ``_27896_``      write enable of sum SRAM 2, after 4 clocks   11 s
 pvb         ``_052412_``     ``ahb_hrdata[0]``, after 8 clocks            100 s
 ==========  ===============  ===========================================  ==========
 
+After the payload mend
+----------------------
+
+On the RTL of ``7bcc1e0``, ``make equiv-top`` proved the top's placed netlist of ``top-route-26``
+equal to it (3,193 compare points, 13,873 registers, 14.9 s on 4 threads), and ``make equiv-top
+EQUIV_TOP_DB=build/pvb/final.odb EQUIV_BUILD=build/equiv_final`` proved the routed netlist after the
+ECO of ``5bc6f20`` (``top-route-27``, the top of ``top-signoff-13``), 23.7 s, 921 MB. ``make
+equiv-top-broken`` on that routed netlist ended not equivalent at ``ahb_hrdata[14]``, as it must.
+The partition's netlist is that of release 1.1 and was not proved again.
+
 Not covered
 -----------
 
 Shift mode, glitches on the top's clocks and resets, and the crossings between ``clk`` and ``hclk``
-are outside these proofs, as above. The top's proof is of the placed netlist and must be run again
-on the routed one. The proofs closed without guidance from synthesis, whose flow writes no
+are outside these proofs, as above. The proofs closed without guidance from synthesis, whose flow writes no
 intermediate stages.

@@ -9,19 +9,19 @@ pvb,bench_idle_start_ns,3237.53
 pvb,bench_scatter_random_rate_pct,73.78
 pvb,bench_scatter_rate_pct,100
 pvb,bench_scatter_same_voxel_rate_pct,52.62
-pvb,cell_area_um2,10470.4
+pvb,cell_area_um2,10439.5
 pvb,core_area_um2,271637
 pvb,die_area_um2,272773
 pvb,excepted_endpoints,1236
 pvb,exceptions,10
-pvb,hold_slack_ns,0.001965
+pvb,hold_slack_ns,0.005031
 pvb,max_delays_ns,0.714
 pvb,period_ns,0.714
-pvb,power_mw,398.219
-pvb,setup_slack_ns,0.004797
-pvb,synth_cells,48658
+pvb,power_mw,397.971
+pvb,setup_slack_ns,0.001792
+pvb,synth_cells,48075
 pvb,timed_endpoints,61310
-pvb,wire_length_um,1.08089e+06
+pvb,wire_length_um,1.10133e+06
 pvb_bank,bench_cycles,14848
 pvb_bank,bench_devox_latency_cycles,15
 pvb_bank,bench_devox_rate_pct,100

@@ -150,3 +150,16 @@ clock-report-7,pvb,clock report (release run of 1.1),not read,not read,not read,
 idle-power-7,pvb,idle power (release run of 1.1),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_release_1.1.rst
 bank-signoff-12,pvb_bank,sign-off (make signoff at e1b403a; same partition as bank-signoff-11),10.7,0.0,7.2,not read,0,not kept,30002,17.4,pvb_release_1.1.rst
 top-signoff-11,pvb,sign-off (make signoff at e1b403a; same top as top-signoff-10),4.8,0.0,2.0,not read,0,not kept,67971,17.3,pvb_release_1.1.rst
+top-route-26,pvb,ECO check (scratch; mended RTL of 7bcc1e0),3.9,0.0,1.6,not read,0,not kept,66921,not read,pvb_release_1.2.rst
+bank-signoff-13,pvb_bank,sign-off (first release run of 1.2; same partition as bank-signoff-12),10.7,0.0,7.2,not read,0,not kept,30002,17.4,pvb_release_1.2.rst
+top-signoff-12,pvb,sign-off (first release run of 1.2),1.8,0.0,1.5,not read,0,not kept,66921,17.9,pvb_release_1.2.rst
+flat-timing-10,pvb,flat timing (first release run of 1.2; hold missed at FF),1.8,0.0,-0.8,not run,not run,not kept,not kept,not kept,pvb_release_1.2.rst
+clock-report-8,pvb,clock report (first release run of 1.2),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_release_1.2.rst
+idle-power-8,pvb,idle power (first release run of 1.2),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_release_1.2.rst
+top-route-27,pvb,ECO check (scratch; port hold margin of 5bc6f20),3.9,0.0,5.0,not read,0,not kept,66934,not read,pvb_release_1.2.rst
+bank-release-5,pvb_bank,release bars (release run of 1.2),10.7,0.0,7.2,not read,0,not kept,30002,17.4,pvb_release_1.2.rst
+top-signoff-13,pvb,sign-off (release run of 1.2),1.8,0.0,5.0,not read,0,not kept,66934,17.9,pvb_release_1.2.rst
+flat-timing-11,pvb,flat timing and boundary table (release run of 1.2),1.8,0.0,5.0,not run,not run,not kept,not kept,not kept,pvb_release_1.2.rst
+clock-report-9,pvb,clock report (release run of 1.2),not read,not read,not read,not run,not run,not kept,not kept,not kept,clock_report.rst
+idle-power-9,pvb,idle power (release run of 1.2),not read,not read,not read,not run,not run,not kept,not kept,not kept,pvb_release_1.2.rst
+top-release-4,pvb,release bars (release run of 1.2),1.8,0.0,5.0,not read,0,not kept,66934,17.9,pvb_release_1.2.rst
