@@ -2,11 +2,11 @@ Polegate-PVB release 1.2
 ========================
 
 Release 1.2 of Polegate-PVB is the point-voxel branch unit as a hardened top ``pvb`` over eight
-instances of the hardened partition ``pvb_bank``, in ASAP7 at 1.4 GHz. It is the commit that
-adds ``runs/pvb_release_1.2.rst``, the record of the release run below, which the README names,
-and ``make`` builds it from a clean checkout with the installed tools. Every file that the flow
-reads is as at ``5bc6f20``, the checkout of the release run; the commits since changed documents
-and records only. Release 1.1 is commit ``134a45c``, and its notes are in that commit.
+instances of the hardened partition ``pvb_bank``, in ASAP7 at 1.4 GHz. It is commit ``14959bc``,
+which the README names and which records the release run below, and ``make`` builds it from a
+clean checkout with the installed tools. Every file that the flow reads is as at ``5bc6f20``,
+the checkout of the release run; the commits since changed documents and records only. Release
+1.1 is commit ``134a45c``, and its notes are in that commit.
 
 Changes since release 1.1
 -------------------------
