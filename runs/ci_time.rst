@@ -180,3 +180,12 @@ The layout lane ended at 907 s and the function lane at 1066 s. The top's scan s
 verilates the partition once before its parallel build, took 182 s against 531 s at ``4f72ee3``.
 Both recent runs are within the aim of 30 minutes. Why the landing check of ``08aae21`` took
 2,942 s was not found, since its steps were not timed.
+
+At release 1.2
+--------------
+
+A clean clone of ``48733f9`` ran ``bash .ci/run`` with an empty ``HOME`` while no other job ran:
+16 passed, 0 failed, 1,298 s for the steps and 1,301 s in all. The slowest steps were
+``ci-flow-top`` (581 s), ``ci-function-top`` (556 s), ``ci-early-top`` (300 s) and
+``ci-flow-bank`` (263 s). This is within the aim of 30 minutes, and 269 s longer than the run
+of ``6a5e072``; the cause of the difference was not looked into.
